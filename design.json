@@ -98,7 +98,8 @@
       "+test=reset_min",
       "+test=hazards",
       "+test=limits_fill",
-      "+test=limits_link"
+      "+test=limits_link",
+      "+test=lane_limits"
     ]
   },
   "spec": "doc/specification.rst",

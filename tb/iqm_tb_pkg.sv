@@ -4,7 +4,7 @@ package iqm_tb_pkg;
   // Link framing
   localparam int PAYLOAD_WORDS = 2048;
   localparam logic [23:0] MARKER_PATTERN = 24'hA35CE1;
-  localparam int RING_CELLS = 64;
+  localparam int RING_CELLS = 128;
   localparam real LANE_PERIOD_NS = 1.241;
 
   // Cell types

@@ -22,8 +22,8 @@ module sedge_iqm_tb;
   logic [575:0] pbuf_out;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
 
   sedge_iqm dut (
     .core_clk   (core_clk),
@@ -140,13 +140,29 @@ module sedge_iqm_tb;
   int           fault_crc_passes [4];
   int           lane_underruns [4];
 
+  // Clock pauses and hidden markers
+  int           lane_pause_half [4];
+  longint       pause_cell [4];
+  int           pause_words [4];
+  longint       hide_from [4];
+  int           hide_count [4];
+  int           lane_skips [4];
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     initial begin
       rx_clk[lane] = 1'b0;
       rx_rst_n[lane] = 1'b0;
       wait (clocks_running);
       #(lane_phase_ns[lane]);
-      forever #(lane_period_ns[lane] / 2.0) rx_clk[lane] = ~rx_clk[lane];
+      forever begin
+        #(lane_period_ns[lane] / 2.0);
+        if (rx_clk[lane])
+          rx_clk[lane] = 1'b0;
+        else if (lane_pause_half[lane] > 0)
+          lane_pause_half[lane] = lane_pause_half[lane] - 1;
+        else
+          rx_clk[lane] = 1'b1;
+      end
     end
 
     logic        started = 1'b0;
@@ -170,6 +186,12 @@ module sedge_iqm_tb;
       fault_crc_failures[lane] = 0;
       fault_crc_passes[lane] = 0;
       lane_underruns[lane] = 0;
+      lane_pause_half[lane] = 0;
+      pause_cell[lane] = -1;
+      pause_words[lane] = 0;
+      hide_from[lane] = -1;
+      hide_count[lane] = 0;
+      lane_skips[lane] = 0;
     end
 
     function automatic logic [31:0] lane_word(input longint cell_index);
@@ -210,6 +232,16 @@ module sedge_iqm_tb;
         view_skips = skips;
         view_metaframe = lane_metaframe[lane];
       end
+
+      // A hidden marker keeps the skip count of the last one sent, so that
+      // the lane's expected places stay on the markers that follow.
+      if (hide_from[lane] >= 0 && lane_metaframe[lane] >= hide_from[lane]
+          && lane_metaframe[lane] < hide_from[lane] + hide_count[lane]) begin
+        skips_left = lane_skips[lane];
+        lane_next_marker_ns[lane] = $realtime + real'(1 + lane_skips[lane] + PAYLOAD_WORDS) * lane_period_ns[lane];
+        return {MARKER_PATTERN, 2'b01, 2'(lane), 2'b00, 2'(lane_skips[lane])};
+      end
+      lane_skips[lane] = skips;
       return {MARKER_PATTERN, 2'b00, 2'(lane), 2'b00, 2'(skips)};
     endfunction
 
@@ -279,6 +311,10 @@ module sedge_iqm_tb;
         account_fault(value);
       fault_done[lane] = done_metaframe == fault_metaframe[lane];
       rx_lane[lane] <= value;
+      if (pause_cell[lane] >= 0 && lane_next_cell[lane] >= pause_cell[lane]) begin
+        lane_pause_half[lane] = 2 * pause_words[lane];
+        pause_cell[lane] = -1;
+      end
     end
   end
 
@@ -576,6 +612,7 @@ module sedge_iqm_tb;
     int token;
     int length;
     int latency;
+    longint charged;
     queue = int'(descriptor_queue(descriptor));
     length = descriptor_length(descriptor);
     if (first_dequeue_after_release < 0)
@@ -608,7 +645,10 @@ module sedge_iqm_tb;
     if (queue_count[queue] == 0)
       queue_tail[queue] = -1;
     free_tokens.push_back(token);
-    balance_model[queue] = saturate_balance(balance_model[queue] - length);
+    charged = balance_model[queue] - longint'(length);
+    balance_model[queue] = saturate_balance(charged);
+    if (charged != balance_model[queue])
+      expect_counter(CNT_SATURATIONS, 1, 1);
     balance_upper[queue] = balance_upper[queue] - length;
     outstanding = outstanding - 1;
     dequeued = dequeued + 1;
@@ -1272,6 +1312,13 @@ module sedge_iqm_tb;
     end
   endtask
 
+  // As pick_queues, and the queues count as used from now on
+  task automatic claim_queues(input int count, input int class_only, output int queues [$]);
+    pick_queues(count, class_only, queues);
+    foreach (queues[index])
+      touched[queues[index]] = 1'b1;
+  endtask
+
   task automatic start_traffic(input int queues [$], input int percent);
     traffic_queues.delete();
     foreach (queues[index]) begin
@@ -1388,6 +1435,20 @@ module sedge_iqm_tb;
                    lane_ppm[0], lane_ppm[1], lane_ppm[2], lane_ppm[3]));
   endtask
 
+  // Equal lane clocks, small skew
+  task automatic configure_lanes_steady();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_skew_words[lane] = random_range(0, 3);
+      lane_ppm[lane] = 0;
+      lane_period_ns[lane] = LANE_PERIOD_NS;
+      lane_phase_ns[lane] = real'(random_range(0, 999)) * lane_period_ns[lane] / 1000.0;
+      lane_start_ns[lane] = 20.0 + real'(8 + lane_skew_words[lane]) * LANE_PERIOD_NS
+                            + real'(random_range(0, 99)) * 0.001;
+    end
+    note($sformatf("lane skew %0d %0d %0d %0d words, equal clocks",
+                   lane_skew_words[0], lane_skew_words[1], lane_skew_words[2], lane_skew_words[3]));
+  endtask
+
   task automatic bring_up();
     longint up_cycle;
     core_rst_n = 1'b0;
@@ -1493,6 +1554,7 @@ module sedge_iqm_tb;
     int queue_b;
     int queue_c;
     int queue_d;
+    int queue_e;
     int probe;
     int all [$];
     logic [111:0] fields;
@@ -1572,6 +1634,21 @@ module sedge_iqm_tb;
     expect_request(queue_c, 500 + (5 << 11), 1'b1, 600);
     send_grant(queue_c, 500 + (5 << 11));
     wait_empty(queue_c, 800);
+
+    // A backlog size past the request field saturates the requested credit
+    pick_queues(1, 6, queues);
+    queue_e = queues[0];
+    send_write(REG_REQ_SIZE + 12'd6, 32'h0F00_2EE0);
+    settle();
+    for (int index = 0; index < 70; index++)
+      enqueue(queue_e, 64);
+    expect_request(queue_e, 12000, 1'b0, 400);
+    wait_enqueued();
+    wait_cycles(40);
+    send_grant(queue_e, 1);
+    expect_request(queue_e, REQUEST_MAX, 1'b1, 600);
+    send_grant(queue_e, BALANCE_MAX);
+    wait_empty(queue_e, 1200);
     send_write(REG_REQ_SIZE + 12'd6, REQ_SIZE_RESET);
     settle();
     sched_auto = 1'b1;
@@ -1683,6 +1760,40 @@ module sedge_iqm_tb;
       sample.push_back(queues[index]);
     check_queues(sample, 0, "end of run");
     check_counters("end of run");
+  endtask
+
+  // Every queue on one state bank
+  task automatic run_one_bank();
+    int queues [$];
+    int all [$];
+    int sample [$];
+    longint start_count;
+    longint start_cycle;
+    real throughput;
+    pick_queues(4600, -1, all);
+    foreach (all[index])
+      if (queue_bank(13'(all[index])) == 0 && queues.size() < 1024)
+        queues.push_back(all[index]);
+    foreach (queues[index]) begin
+      send_grant(queues[index], 100000);
+      send_idle(1);
+    end
+    settle();
+    start_traffic(queues, 100);
+    wait_cycles(1000);
+    start_count = dequeued;
+    start_cycle = cycle;
+    wait_cycles(6000);
+    throughput = 100.0 * real'(dequeued - start_count) / (real'(cycle - start_cycle) / 2.0);
+    note($sformatf("%0d queues on one bank: %0.2f%% of peak", queues.size(), throughput));
+    if (throughput < 50.0)
+      fail($sformatf("one-bank throughput %0.2f%% is below half of peak", throughput));
+    drain(20000);
+    settle();
+    for (int index = 0; index < 128; index++)
+      sample.push_back(queues[index]);
+    check_queues(sample, 3, "after one-bank traffic");
+    check_counters("after one-bank traffic");
   endtask
 
   task automatic run_latency();
@@ -1797,6 +1908,229 @@ module sedge_iqm_tb;
     check_queues(all, 0, "end of run");
     check_counters("end of run");
     clear_each_counter();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_underruns[lane] != 0)
+        fail("the link transmitter ran out of cells");
+  endtask
+
+  // Lane limits
+
+  function automatic longint next_metaframe();
+    longint latest;
+    latest = lane_metaframe[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (lane_metaframe[lane] > latest)
+        latest = lane_metaframe[lane];
+    return latest + 1;
+  endfunction
+
+  task automatic place_probe(input longint cell_index, input int queue, input longint credit, input int expectation);
+    probe_expect[queue] = expectation;
+    slot_cells[cell_index] = grant_cell(13'(queue), credit, META_PROBE);
+  endtask
+
+  task automatic wait_lanes_past(input longint cell_index);
+    logic behind;
+    behind = 1'b1;
+    while (behind) begin
+      @(posedge core_clk);
+      behind = 1'b0;
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_next_cell[lane] <= cell_index)
+          behind = 1'b1;
+    end
+  endtask
+
+  // Holds a lane's clock for some words once it has sent the given cell. Its
+  // words then arrive that much later and none is lost.
+  task automatic pause_lane(input int lane, input longint cell_index, input int words);
+    pause_cell[lane] = cell_index;
+    pause_words[lane] = words;
+  endtask
+
+  // Markers hidden on one lane for some metaframes in a row. Two misses keep
+  // the lane locked and the next marker clears its suspect flag. The third
+  // drops lock, and the lane locks again at the second marker after that.
+  task automatic missed_markers(input int lane, input int count);
+    longint first;
+    longint back;
+    int queues [$];
+    int lost;
+    quiesce_grants();
+    first = next_metaframe() + 1;
+    lost = count == 3 ? 4 : count;
+    back = count == 3 ? first + 5 : first + count;
+    pick_queues(lost + 2, -1, queues);
+    for (int index = 0; index < lost; index++)
+      place_probe((first + index) * PAYLOAD_WORDS + 700, queues[index], 2000 + index, PROBE_DROPPED);
+    place_probe(back * PAYLOAD_WORDS + 300, queues[lost], 2500, PROBE_APPLIED);
+    place_probe(back * PAYLOAD_WORDS + 1500, queues[lost + 1], 2600, PROBE_APPLIED);
+    hide_from[lane] = first;
+    hide_count[lane] = count;
+    expect_counter(CNT_DESKEW_RESTARTS, 1, 1);
+    expect_counter(CNT_LOCK_LOSSES, count == 3 ? 1 : 0, count == 3 ? 1 : 0);
+    wait_lanes_past(back * PAYLOAD_WORDS + 1600);
+    note($sformatf("%0d markers hidden on lane %0d from metaframe %0d, link expected back at metaframe %0d",
+                   count, lane, first, back));
+    release_grants();
+    settle();
+    check_queues(queues, 0, $sformatf("%0d missed markers", count));
+    check_counters($sformatf("after %0d missed markers", count));
+  endtask
+
+  // A lane reset ends just before a cell whose word on this lane looks like
+  // the lane's own marker. The lane takes it for one, finds no marker at the
+  // place that it gives, and hunts again. The real marker went by during
+  // the check, so the lane locks one metaframe later than it would have.
+  task automatic false_marker(input int lane);
+    longint current;
+    longint cell_index;
+    real release_ns;
+    int lead;
+    logic [111:0] fields;
+    cell_t link_cell;
+    int queues [$];
+    if (lane == 0) begin
+      fail("the false marker needs a lane whose word holds no CRC bits");
+      return;
+    end
+    quiesce_grants();
+
+    // This lane first, by four words or more, so that its lock decides the
+    // deskew
+    lead = 4 + lane_skew_words[lane] + 3;
+    for (int other = 0; other < 4; other++)
+      if (other != lane)
+        pause_lane(other, next_metaframe() * PAYLOAD_WORDS + 900, lead);
+    wait_lanes_past((next_metaframe() + 1) * PAYLOAD_WORDS);
+
+    while (lane_next_marker_ns[lane] - $realtime < 200.0)
+      @(posedge core_clk);
+    current = lane_metaframe[lane];
+    cell_index = current * PAYLOAD_WORDS + PAYLOAD_WORDS - 8;
+    fields = '0;
+    fields[111:108] = 4'd9;
+    fields[32 * lane + 15 -: 32] = {MARKER_PATTERN, 2'b00, 2'(lane), 2'b00, 2'd3};
+    link_cell.bits = seal_cell(fields);
+    link_cell.meta = blank_meta(META_IDLE);
+    slot_cells[cell_index] = link_cell;
+    pick_queues(3, -1, queues);
+    place_probe((current + 2) * PAYLOAD_WORDS + 700, queues[0], 1700, PROBE_DROPPED);
+    place_probe((current + 3) * PAYLOAD_WORDS + 700, queues[1], 1800, PROBE_APPLIED);
+    place_probe((current + 3) * PAYLOAD_WORDS + 1500, queues[2], 1900, PROBE_APPLIED);
+
+    release_ns = lane_next_marker_ns[lane] - real'(LANE_RELEASE_WORDS) * LANE_PERIOD_NS;
+    while ($realtime < release_ns - 30.0)
+      @(posedge core_clk);
+    rx_rst_n[lane] = 1'b0;
+    #(release_ns - $realtime);
+    rx_rst_n[lane] = 1'b1;
+    expect_counter(CNT_DESKEW_RESTARTS, 1, 1);
+    expect_counter(CNT_LOCK_LOSSES, 0, 1);
+    wait_lanes_past((current + 3) * PAYLOAD_WORDS + 1600);
+
+    // Back in step
+    pause_lane(lane, (current + 4) * PAYLOAD_WORDS + 900, lead);
+    wait_lanes_past((current + 4) * PAYLOAD_WORDS + 1000);
+    release_grants();
+    settle();
+    check_queues(queues, 0, "false marker while hunting");
+    check_counters("after a false marker");
+  endtask
+
+  // Lanes 1 to 3 stop for 60 words while lane 0 keeps going, so lane 0's
+  // buffer fills and drops words. What it holds still forms good cells, and
+  // the suspect word after the drops restarts deskew. Lane 0 then waits as
+  // long, in two halves so that the other buffers never fill, which puts the
+  // lanes back in step.
+  task automatic lane_overflow(input int slot);
+    longint base;
+    int kept [$];
+    int filler [$];
+    int lost [$];
+    quiesce_grants();
+    base = (next_metaframe() + 1) * PAYLOAD_WORDS + slot;
+    claim_queues(45, -1, kept);
+    claim_queues(24, -1, filler);
+    claim_queues(12, -1, lost);
+    foreach (kept[index])
+      place_probe(base - 24 + index, kept[index], 3000 + 7 * index, PROBE_APPLIED);
+    foreach (filler[index])
+      place_probe(base + 21 + index, filler[index], 0, PROBE_APPLIED);
+    foreach (lost[index])
+      place_probe(base + 60 + 37 * index, lost[index], 4000 + 11 * index, PROBE_DROPPED);
+    for (int lane = 1; lane < 4; lane++)
+      pause_lane(lane, base, 60);
+    pause_lane(0, base + 60, 30);
+    expect_counter(CNT_DESKEW_RESTARTS, 1, 1);
+    wait_lanes_past(base + 100);
+    pause_lane(0, base + 600, 30);
+    wait_lanes_past(base + 60 + 37 * 12);
+    wait_lanes_past((next_metaframe() + 1) * PAYLOAD_WORDS + 400);
+    release_grants();
+    settle();
+    kept = {kept, filler, lost};
+    check_queues(kept, 0, "lane 0 buffer overflow");
+    check_counters("after a lane buffer overflow");
+  endtask
+
+  // One lane's start word comes 35 words ahead of the others', and the lane
+  // then stops for 45 words, so its buffer stays nearly empty. Its head must
+  // still give way after the 24-cycle hold, and the link may deskew only at
+  // the next metaframe, where the lane is 10 words late.
+  task automatic early_lane(input int lane);
+    longint first;
+    int queues [$];
+    quiesce_grants();
+    first = next_metaframe() + 1;
+    pick_queues(8, -1, queues);
+    for (int index = 0; index < 4; index++) begin
+      place_probe((first + 1) * PAYLOAD_WORDS + 300 + 400 * index, queues[index], 1200 + index, PROBE_DROPPED);
+      place_probe((first + 2) * PAYLOAD_WORDS + 300 + 400 * index, queues[index + 4], 1300 + index, PROBE_APPLIED);
+    end
+    hide_from[(lane + 2) % 4] = first;
+    hide_count[(lane + 2) % 4] = 1;
+    for (int other = 0; other < 4; other++)
+      if (other != lane)
+        pause_lane(other, first * PAYLOAD_WORDS + 1000, 35);
+    pause_lane(lane, (first + 1) * PAYLOAD_WORDS + 5, 45);
+    expect_counter(CNT_DESKEW_RESTARTS, 1, 1);
+    wait_lanes_past((first + 2) * PAYLOAD_WORDS + 1600);
+    release_grants();
+    settle();
+    check_queues(queues, 0, $sformatf("lane %0d 35 words early", lane));
+    check_counters($sformatf("after lane %0d ran 35 words early", lane));
+  endtask
+
+  task automatic run_lane_limits();
+    int queues [$];
+    int all [$];
+    configure_lanes_steady();
+    start_clocks();
+    bring_up();
+    pick_queues(64, -1, queues);
+    start_traffic(queues, 40);
+
+    missed_markers(3, 2);
+    missed_markers(3, 3);
+    false_marker(2);
+
+    // Two fills, each after a lane reset and one word apart, so that the
+    // core has read an odd number of lane 0 words at one fill and an even
+    // number at the other
+    lane_reset(0, 20.0, 0.0, 2);
+    lane_overflow(700);
+    lane_reset(0, 20.0, 0.0, 2);
+    lane_overflow(701);
+
+    for (int lane = 0; lane < 4; lane++)
+      early_lane(lane);
+
+    drain(10000);
+    settle();
+    touched_queues(400, all);
+    check_queues(all, 0, "end of run");
+    check_counters("end of run");
     for (int lane = 0; lane < 4; lane++)
       if (lane_underruns[lane] != 0)
         fail("the link transmitter ran out of cells");
@@ -1988,6 +2322,37 @@ module sedge_iqm_tb;
     wait_cycles(delay);
   endtask
 
+  // As hazard_start, for a configuration read
+  task automatic hazard_read(input logic [11:0] address, input int delay, output int read_id);
+    cell_t trigger;
+    longint earlier;
+    trigger = idle_cell();
+    trigger.meta.tag = 8'h01;
+    earlier = trigger_cycle;
+    send(trigger);
+    send_idle(10);
+    issue_read(address, 1'b0, read_id);
+    while (trigger_cycle == earlier)
+      @(posedge core_clk);
+    wait_cycles(delay);
+  endtask
+
+  // As hazard_start, for two cells in a row
+  task automatic hazard_pair(input cell_t first_cell, input cell_t second_cell, input int delay);
+    cell_t trigger;
+    longint earlier;
+    trigger = idle_cell();
+    trigger.meta.tag = 8'h01;
+    earlier = trigger_cycle;
+    send(trigger);
+    send_idle(10);
+    send(first_cell);
+    send(second_cell);
+    while (trigger_cycle == earlier)
+      @(posedge core_clk);
+    wait_cycles(delay);
+  endtask
+
   // Offset of the link operation's update after the first dequeue's update,
   // from the stage table: the dequeue updates five or six cycles after the
   // enqueue handshake, and a grant updates six cycles before its queue's
@@ -2017,6 +2382,8 @@ module sedge_iqm_tb;
   task automatic run_hazards();
     int queues [$];
     int queue;
+    int read_id;
+    logic [31:0] value;
     int all [$];
     int blocker;
     int listed_paused;
@@ -2182,6 +2549,54 @@ module sedge_iqm_tb;
     all = {queue};
     check_queues(all, 0, "three descriptors and a small grant");
 
+    // Read around a dequeue and its charge. When the read's update falls in
+    // the charge cycle, its data and the charge's request are made together,
+    // and both must leave.
+    pick_queues(16, -1, queues);
+    foreach (queues[index])
+      send_grant(queues[index], 100);
+    settle();
+    for (int step = 0; step < 16; step++) begin
+      queue = queues[step];
+      hazard_read(REG_REQ_SIZE + 12'(step % 8), first_delay + step, read_id);
+      enqueue(queue, 1000);
+      enqueue(queue, 500);
+      expect_request(queue, 900 + 12000, 1'b0, 300);
+      wait_read(read_id, 400, value);
+      if (value != REQ_SIZE_RESET)
+        fail($sformatf("REQ_SIZE read beside a charge gave %h", value));
+      send_grant(queue, 12900);
+      wait_empty(queue, 400);
+    end
+    check_queues(queues, 0, "dequeue then read");
+
+    // Largest negative grant around a dequeue and its charge, and a grant
+    // to a saturated queue in the next cell. A charge after the negative
+    // grant saturates, and the second grant can saturate in the same
+    // cycle, which must still count twice.
+    claim_queues(32, -1, queues);
+    for (int step = 0; step < 16; step++) begin
+      send_grant(queues[step], 100);
+      send_grant(queues[16 + step], BALANCE_MAX);
+    end
+    settle();
+    for (int step = 0; step < 16; step++) begin
+      queue = queues[step];
+      hazard_pair(grant_cell(13'(queue), BALANCE_MIN, META_GRANT), grant_cell(13'(queues[16 + step]), 1000, META_GRANT),
+                  first_delay + step);
+      enqueue(queue, 1000);
+      wait_enqueued();
+      wait_cycles(hazard_calibration + 40);
+      if (queue_count[queue] != 0) begin
+        expect_request(queue, 12000 - (100 + BALANCE_MIN), 1'b0, 10);
+        send_grant(queue, BALANCE_MAX);
+        wait_empty(queue, 300);
+      end
+    end
+    settle();
+    check_queues(queues, 0, "negative grant at a charge");
+    check_counters("after saturating charges");
+
     // Grants to one queue in consecutive cells
     pick_queues(2, -1, queues);
     send_grant(queues[0], 1000);
@@ -2296,6 +2711,83 @@ module sedge_iqm_tb;
     check_counters("end of run");
   endtask
 
+  // Charges that find the ready FIFO full. An eligible queue that is left
+  // unlisted was refused a listing after the counter was cleared, and every
+  // refusal counts, so LISTING_DEFERRED cannot read below the number of
+  // such queues.
+  task automatic deferred_charges();
+    int held [$];
+    int filler [$];
+    int waiting [$];
+    int all [$];
+    int unlisted;
+    logic [31:0] value;
+    logic [31:0] state;
+    sched_auto = 1'b0;
+    deq_ready_percent = 0;
+    claim_queues(160, -1, held);
+    claim_queues(400, -1, filler);
+    claim_queues(300, -1, waiting);
+    foreach (held[index]) begin
+      send_grant(held[index], 100000);
+      send_idle(1);
+    end
+    foreach (filler[index]) begin
+      send_grant(filler[index], 100000);
+      send_idle(1);
+    end
+    settle();
+
+    // Queues with three descriptors first, so that they lead the ready FIFO,
+    // then enough single ones to fill it, and queues that wait for credit
+    foreach (held[index])
+      for (int copy = 0; copy < 3; copy++)
+        enqueue(held[index], random_range(64, 1518));
+    foreach (filler[index])
+      enqueue(filler[index], random_range(64, 1518));
+    foreach (waiting[index])
+      enqueue(waiting[index], random_range(64, 1518));
+    wait_enqueued();
+    wait_cycles(200);
+    send_write(REG_COUNTERS + 12'(CNT_LISTING_DEFERRED), 32'h0);
+    settle();
+
+    // Dequeues beside grants to the waiting queues, then everything stops
+    deq_ready_percent = 50;
+    foreach (waiting[index]) begin
+      send_grant(waiting[index], 100000);
+      send_idle(1);
+    end
+    wait_cycles(600);
+    deq_ready_percent = 0;
+    wait_sent();
+    wait_cycles(200);
+
+    read_register(REG_COUNTERS + 12'(CNT_LISTING_DEFERRED), value);
+    all = {held, waiting};
+    read_queues(all, 0);
+    unlisted = 0;
+    foreach (all[index]) begin
+      state = queue_state_read[all[index]];
+      if (state[13:0] != 0 && !state[16] && !state[17] && !queue_balance_read[all[index]][31]
+          && queue_balance_read[all[index]] != 0)
+        unlisted++;
+    end
+    note($sformatf("%0d eligible queues unlisted, LISTING_DEFERRED reads %0d", unlisted, value));
+    if (unlisted == 0)
+      fail("no charge or grant found the ready FIFO full");
+    if (int'(value) < unlisted)
+      fail($sformatf("LISTING_DEFERRED reads %0d with %0d eligible queues left unlisted", value, unlisted));
+
+    deq_ready_percent = 100;
+    drain(20000);
+    settle();
+    send_write(REG_COUNTERS + 12'(CNT_LISTING_DEFERRED), 32'h0);
+    settle();
+    check_queues(all, 0, "after deferred charges");
+    sched_auto = 1'b1;
+  endtask
+
   // Full ready FIFO, grant burst to one bank, lost grant, saturation
   task automatic run_limits_link();
     int queues [$];
@@ -2313,6 +2805,7 @@ module sedge_iqm_tb;
     configure_lanes(1'b0);
     start_clocks();
     bring_up();
+    deferred_charges();
 
     // A grant that the scheduler loses is asked for again after the timeout
     pick_queues(1, -1, lost);
@@ -2458,6 +2951,7 @@ module sedge_iqm_tb;
       "hazards": watchdog_ns = 60000.0;
       "limits_fill": watchdog_ns = 80000.0;
       "limits_link": watchdog_ns = 160000.0;
+      "lane_limits": watchdog_ns = 200000.0;
       default: ;
     endcase
     fork
@@ -2471,7 +2965,10 @@ module sedge_iqm_tb;
     case (test_name)
       "smoke": run_smoke();
       "workload": run_throughput(1024, -1, 20000, 97, 1'b1);
-      "one_class": run_throughput(512, 3, 12000, 80, 1'b0);
+      "one_class": begin
+        run_throughput(512, 3, 12000, 80, 1'b0);
+        run_one_bank();
+      end
       "latency": run_latency();
       "lanes": run_lanes();
       "reset_alone": run_reset_alone();
@@ -2479,6 +2976,7 @@ module sedge_iqm_tb;
       "hazards": run_hazards();
       "limits_fill": run_limits_fill();
       "limits_link": run_limits_link();
+      "lane_limits": run_lane_limits();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
