@@ -29,3 +29,13 @@ if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $sdc_messages warning]} {
 
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The trees are routed on M5 and above, so their wires are estimated there
+# and not with the platform's lower-layer figure.
+set_wire_rc -clock -layer M5
+
+# Stages after the clock tree set ::clock_tree_built first. The constraints
+# then count port budgets from the registers' mean clock arrival.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

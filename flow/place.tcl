@@ -4,6 +4,10 @@ set stage_input 5_gpl
 source flow/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# A buffer at every data port, so that the port sees one known load and
+# drive. Clock ports get their buffers from the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 
 repair_design
@@ -13,39 +17,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Timing at the slow corner, worst and total negative slack per clock and for
-# the bounded crossings
+# Timing at the slow corner
 estimate_parasitics -placement
-set report [open $flow_out/reports/6_place_timing.txt w]
-puts $report [format "%-12s %10s %12s %9s" group wns_ps tns_ps failing]
-set groups {}
-foreach clock [all_clocks] {
-  lappend groups [get_name $clock]
-}
-lappend groups {path delay}
-foreach group $groups {
-  set paths [find_timing_paths -path_group [list $group] -corner slow -path_delay max \
-    -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
-  set wns ""
-  set tns 0.0
-  set failing 0
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$wns eq "" || $slack < $wns} {
-      set wns $slack
-    }
-    if {$slack < 0} {
-      set tns [expr {$tns + $slack}]
-      incr failing
-    }
-  }
-  if {$wns eq ""} {
-    error "place: no paths in group $group"
-  }
-  puts $report [format "%-12s %10.1f %12.1f %9d" [string map {" " _} $group] $wns $tns $failing]
-}
-close $report
-puts [exec cat $flow_out/reports/6_place_timing.txt]
+source flow/timing_report.tcl
+timing_report $flow_out/reports/6_place_timing.txt slow max
 
 report_checks -corner slow -path_delay max -group_path_count 1 -format full_clock_expanded \
   > $flow_out/reports/6_place_paths.txt

@@ -1,0 +1,36 @@
+# Worst and total negative slack per clock and for the bounded crossings
+proc timing_report {file corner side} {
+  set report [open $file w]
+  puts $report [format "%-12s %10s %12s %9s" group wns_ps tns_ps failing]
+  set groups {}
+  foreach clock [all_clocks] {
+    lappend groups [get_name $clock]
+  }
+  lappend groups {path delay}
+  foreach group $groups {
+    set paths [find_timing_paths -path_group [list $group] -corner $corner -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    set wns ""
+    set tns 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$wns eq "" || $slack < $wns} {
+        set wns $slack
+      }
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+    }
+    if {$wns eq ""} {
+      if {$side eq "min" && $group eq "path delay"} {
+        continue
+      }
+      error "timing report: no $side paths in group $group"
+    }
+    puts $report [format "%-12s %10.1f %12.1f %9d" [string map {" " _} $group] $wns $tns $failing]
+  }
+  close $report
+  puts [exec cat $file]
+}
