@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include model/model.mk
+include checks/checks.mk
 
 # Reference model
 refmodel:
@@ -19,7 +20,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 # Four-state reset check under Icarus
 reset-x:
@@ -34,9 +35,16 @@ ci: refmodel bench-mutants reset-x gpl flow-check flow-check-bad early
 
 test: ci
 
-# The whole sign-off needs a routed database, which this flow does not make yet
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+# Every result from a clean checkout: the flow to GDS and hand-off views,
+# the whole sign-off, and the project's own checks, each seen to fail once on
+# a bad input. All of them run, and the target fails if any failed.
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-bad || status=1; \
+	$(MAKE) reset-x || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -654,10 +654,24 @@ address pins at the top, where a whole cycle is available.
 Clock trees
 -----------
 
-core_clk enters at the south edge centre. A trunk along the south band feeds
-each channel and the north strip, and the SRAM clock pins (top left of each
-macro) hang on the register tree. Clock wiring is on M5 and above. Each lane
-tree is local to the west edge.
+core_clk enters at the south edge centre, where a root buffer drives two
+branches. The first is the register tree over the band, 7,505 of the 8,544
+core flops, which the tree builder makes. The second is a trunk along the band,
+symmetric about the pin, that feeds one spine up each channel. A spine is
+three SLVT buffers from the band to the top of its channel, where the clock
+pins of the two banks beside it sit (top left of an unflipped macro). There it
+ends in a driver for those two pins. Flops in a channel or the north strip
+take a tap on the stage of their column's spine nearest to them, and a small
+tree below it. The ready FIFO and each lane buffer's core clock pin hang on the
+nearest leaf of the register tree that has no other macro, since a macro
+clock pin loads a leaf like 25 flops.
+
+The branches differ in depth, so each is balanced to the latest one by a
+chain of delay buffers at its root. At the slow corner, with placement
+parasitics, the branch means then lie within 324 +/- 10 ps. Clock wiring is
+on M5 and above, and its delay is estimated on M5. Each lane tree is local
+to the west edge, with the lane buffer's write clock pin on a leaf of its
+own.
 
 Power grid
 ----------
@@ -694,22 +708,24 @@ interface document and this one, and has these runs:
    * - Run
      - What it shows
    * - smoke
-     - a few descriptors through one queue and a grant
+     - a few descriptors through one queue and a grant, and a backlog request that saturates at 1,048,575 bytes
    * - workload
      - sustained uniform traffic over many queues with grants through the link; prints ``FIGURE throughput_pct`` and ends with every descriptor delivered
    * - one_class
-     - one class only, at 90% of peak
+     - one class only, at 90% of peak, and 1,024 queues on one state bank at no less than half of peak
    * - latency
      - single descriptors to empty queues with credit; prints ``FIGURE latency_cycles``
    * - lanes
      - 15 words of skew, independent ppm offsets, a slipped and an inserted word
+   * - lane_limits
+     - missed and false alignment markers, a lane buffer overflow at two read counts one word apart, and each lane in turn beyond the deskew hold window
    * - reset_alone
      - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
    * - reset_min
      - every reset at its minimum length, alone and together, from a random start and at each cycle of a pointer crossing
    * - hazards
-     - same-queue operations at offsets 0 to 4 around a dequeue and its charge
+     - same-queue operations at offsets 0 to 4 around a dequeue and its charge, a read answer in the cycle of a charge's request, and saturating grants around a charge
    * - limits_fill
      - ``creq_ready`` held low, all descriptors in use
    * - limits_link
-     - full ready FIFO, grant bursts at link rate to one bank, a lost grant and its retry, balance saturation
+     - full ready FIFO, grant bursts at link rate to one bank, a lost grant and its retry, balance saturation, and deferred listings counted against the queues left unlisted

@@ -2,10 +2,15 @@ include = ["signoff/sedge_iqm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The database that is judged; an earlier stage can be named for a partial run
+# (signoff run ... -D stage=6_place --only crossings).
+[vars]
+stage = "10_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/10_final.gds"
 
 # Modes
 [[mode]]
@@ -39,6 +44,44 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# Crossings between core_clk and the lane clocks, each through iqm_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.write_pointer", "u_link_rx.u_lane_read*.read_pointer"]
+reason = "Gray-coded pointers of the lane buffers, which change by one bit a step; their spread is held under 100 ps by the project's Gray-bus report"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.locked"]
+reason = "lane lock flag, a level that stays for many cycles of either clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_sync.q", "u_lane*.u_reset_sync.u_sync.q"]
+reason = "synchronized reset of the other side, for the lane buffer's reset handshake; it stays asserted far longer than a cycle of the receiving clock"
+
+# Reset pins into the reset synchronizers of their own domains. test_mode
+# bypasses them in the test modes, which are not searched.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset pin, synchronized by two flops in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_lane*.u_reset_sync.u_sync.stage*"]
+modes = ["func"]
+reason = "asynchronous lane reset pins, each synchronized by two flops in its lane clock"
+
+# The word kind on creq_data[47:46] takes only the values 0 and 1
+[[allow]]
+what = "constant_output"
+names = ["creq_data[47]"]
+reason = "the credit request port carries two kinds of word, credit requests and configuration read data, so the kind's high bit is always 0"
 
 # Scan
 [[inserted]]
