@@ -31,6 +31,7 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_memories.tcl
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS after this
 # file is read, so the list is an override.

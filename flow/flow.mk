@@ -1,4 +1,4 @@
-# Physical flow through placement
+# Physical flow, from synthesis to the final database and GDS
 
 FLOW_OUT := build/flow
 FLOW_THREADS := 6
@@ -8,7 +8,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ORFS_HOME) NUM_CORES=$(FLOW_THREADS)
 FLOW_STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan pdn scan gpl place flow-check flow-check-bad
+.PHONY: synth floorplan pdn scan gpl place cts repair grt route final gds views flow-check flow-check-bad
 
 synth: $(FLOW_OUT)/1_synth.odb
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -16,6 +16,13 @@ pdn: $(FLOW_OUT)/3_pdn.odb
 scan: $(FLOW_OUT)/4_scan.odb
 gpl: $(FLOW_OUT)/5_gpl.odb
 place: $(FLOW_OUT)/6_place.odb
+cts: $(FLOW_OUT)/7_cts.odb
+repair: $(FLOW_OUT)/8_repair.odb
+grt: $(FLOW_OUT)/9_grt.odb
+route: $(FLOW_OUT)/10_route.odb
+final: $(FLOW_OUT)/10_final.odb
+gds: $(FLOW_OUT)/10_final.gds
+views: $(FLOW_OUT)/views/sedge_iqm_fast.lib
 
 # Synthesis by ORFS, which keeps its own dependencies. The result is copied
 # only when the netlist changed, so that later stages rerun only then.
@@ -42,6 +49,29 @@ $(FLOW_OUT)/5_gpl.odb: $(FLOW_OUT)/4_scan.odb flow/gpl.tcl flow/stitch.tcl const
 $(FLOW_OUT)/6_place.odb: $(FLOW_OUT)/5_gpl.odb flow/place.tcl flow/picture.tcl constraints/func.sdc
 	$(FLOW_STAGE) STAGE=6_place SCRIPT=flow/place.tcl
 	$(FLOW_STAGE) picture STAGE=6_place_picture SCRIPT=flow/picture.tcl
+
+$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_place.odb flow/cts.tcl
+	$(FLOW_STAGE) STAGE=7_cts SCRIPT=flow/cts.tcl
+
+$(FLOW_OUT)/8_repair.odb: $(FLOW_OUT)/7_cts.odb flow/repair.tcl flow/timing_report.tcl constraints/func.sdc
+	$(FLOW_STAGE) STAGE=8_repair SCRIPT=flow/repair.tcl
+
+$(FLOW_OUT)/9_grt.odb: $(FLOW_OUT)/8_repair.odb flow/grt.tcl constraints/func.sdc
+	$(FLOW_STAGE) STAGE=9_grt SCRIPT=flow/grt.tcl
+
+$(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_grt.odb flow/route.tcl
+	$(FLOW_STAGE) STAGE=10_route SCRIPT=flow/route.tcl
+
+$(FLOW_OUT)/10_final.odb: $(FLOW_OUT)/10_route.odb flow/final.tcl constraints/func.sdc
+	$(FLOW_STAGE) STAGE=10_final SCRIPT=flow/final.tcl
+
+$(FLOW_OUT)/10_final.gds: $(FLOW_OUT)/10_final.odb
+	$(FLOW_STAGE) gds
+
+# Hand-off views, one session for each corner
+$(FLOW_OUT)/views/sedge_iqm_fast.lib: $(FLOW_OUT)/10_final.gds flow/views.tcl
+	$(FLOW_STAGE) STAGE=11_views_slow SCRIPT=flow/views.tcl VIEW_CORNER=slow
+	$(FLOW_STAGE) STAGE=11_views_fast SCRIPT=flow/views.tcl VIEW_CORNER=fast
 
 # Floorplan and scan targets on the globally placed design
 flow-check: $(FLOW_OUT)/5_gpl.odb

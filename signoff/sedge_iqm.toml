@@ -2,15 +2,16 @@ include = ["signoff/sedge_iqm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The database that is judged; an earlier stage can be named for a partial run
-# (signoff run ... -D stage=6_place --only crossings).
+# The database that is judged; another flow folder or an earlier stage can be
+# named for a partial run (signoff run ... -D stage=6_place --only crossings).
 [vars]
+flow = "build/flow"
 stage = "10_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/10_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/10_final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,47 @@
+# Global routing, then repair on its parasitics
+
+set ::clock_tree_built 1
+set stage_input 8_repair
+source flow/load.tcl
+
+# Signals on M2 to M7. Clock nets keep to M5 and above, the layers on which
+# their delay was estimated.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $flow_out/reports/9_grt_congestion.rpt
+
+estimate_parasitics -global_routing
+source flow/timing_report.tcl
+timing_report $flow_out/reports/9_grt_before_setup.txt slow max
+timing_report $flow_out/reports/9_grt_before_hold.txt fast min
+
+# Electrical repair, then setup and hold, each followed by legalization and
+# rerouting of the nets that it changed
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/9_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/9_grt_congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+timing_report $flow_out/reports/9_grt_setup.txt slow max
+timing_report $flow_out/reports/9_grt_hold.txt fast min
+report_checks -corner slow -path_delay max -group_path_count 1 -format full_clock_expanded \
+  > $flow_out/reports/9_grt_paths.txt
+report_checks -corner fast -path_delay min -group_path_count 1 -format full_clock_expanded \
+  > $flow_out/reports/9_grt_hold_paths.txt
+report_design_area
+
+write_db $flow_out/9_grt.odb
