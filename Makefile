@@ -41,8 +41,8 @@ test: ci
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) checks-bad || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-bad || status=1; \
 	$(MAKE) reset-x || status=1; \
 	exit $$status
 

@@ -10,6 +10,7 @@ routing layer, and the check must fail on it.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -69,6 +70,8 @@ def read_pin_order(path):
 
 
 def load(path):
+    if not os.path.isfile(path):
+        raise SystemExit("check_floorplan: no database " + path)
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     return db.getChip().getBlock()
@@ -163,6 +166,19 @@ def check_floorplan(block):
         fail("floorplan: utilization %.3f, not %.2f" % (utilization, UTILIZATION))
     if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
         fail("floorplan: aspect %.4f, not %.2f" % (aspect, ASPECT))
+
+
+def check_outline(floorplan, placed):
+    """A later database keeps the floorplan's die and core."""
+    die = placed.getDieArea()
+    aspect = die.dx() / float(die.dy())
+    print("outline: die %.3f x %.3f um, aspect %.4f" % (die.dx() / 1000.0, die.dy() / 1000.0, aspect))
+    if rect(die) != rect(floorplan.getDieArea()):
+        fail("outline: the die differs from the floorplan's")
+    if rect(placed.getCoreArea()) != rect(floorplan.getCoreArea()):
+        fail("outline: the core differs from the floorplan's")
+    if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
+        fail("outline: aspect %.4f, not %.2f" % (aspect, ASPECT))
 
 
 def pin_edge(master):
@@ -342,9 +358,11 @@ def main():
 
     settings = read_settings(arguments.settings)
     check_settings(settings)
-    check_floorplan(load(arguments.floorplan))
+    floorplan = load(arguments.floorplan)
+    check_floorplan(floorplan)
 
     placed = load(arguments.placed)
+    check_outline(floorplan, placed)
     halo = int(round(float(settings.get("MACRO_HALO", "0")) * placed.getDbUnitsPerMicron()))
     macros, boxes = check_macros(placed, halo)
     if len(macros) != 21:
