@@ -673,6 +673,12 @@ on M5 and above, and its delay is estimated on M5. Each lane tree is local
 to the west edge, with the lane buffer's write clock pin on a leaf of its
 own.
 
+Skew and insertion delay are measured over every sink of a domain, macro
+clock pins included, at both corners with the routed parasitics. Insertion
+delay is the latest clock arrival from the clock port, and skew the spread
+of arrivals. Both are taken without the 5% OCV derates, which are a margin of
+the timing checks and not part of the tree.
+
 Power grid
 ----------
 

@@ -62,6 +62,9 @@ module sedge_iqm_tb;
   localparam int TOKENS = 16384;
   localparam int DESCRIPTOR_SLOTS = 8192;
   localparam int INIT_CYCLES = 2048;
+  // core_rst_n passes two synchronizer flops and the core flops take it at
+  // the third edge, so the bench sees reset values from the fourth edge with
+  // the pin low.
   localparam int RESET_ACTS = 4;
   localparam int LOOKAHEAD = 4;
   localparam int LINK_SETTLE = 80;
@@ -450,7 +453,7 @@ module sedge_iqm_tb;
   longint      quiet_until = 0;
   longint      first_enqueue_after_release = -1;
   longint      first_dequeue_after_release = -1;
-  logic        model_reset_done = 1'b0;
+  logic        core_reset_acted = 1'b0;
 
   // Latency measurement
   logic        measure_latency = 1'b0;
@@ -556,7 +559,7 @@ module sedge_iqm_tb;
       tag_lossy[tag] = 1'b1;
     reset_class_model();
     clear_counter_model();
-    model_reset_done = 1'b1;
+    core_reset_acted = 1'b1;
   endfunction
 
   // Descriptors in
@@ -828,6 +831,13 @@ module sedge_iqm_tb;
 
   // Per-cycle work on core_clk
 
+  // Core outputs are judged only once a core reset has acted, because a
+  // gate-level run starts every flop from a random value. A later reset
+  // leaves the ports working until it acts.
+  function automatic logic core_ports_live();
+    return core_reset_acted && reset_low_edges < RESET_ACTS;
+  endfunction
+
   task automatic reset_step();
     if (!core_rst_n) begin
       reset_low_edges = reset_low_edges + 1;
@@ -877,7 +887,7 @@ module sedge_iqm_tb;
     end
     deq_held = deq_valid === 1'b1 && !deq_ready && !in_reset;
     deq_held_desc = deq_desc;
-    if (deq_valid === 1'b1 && deq_ready && reset_low_edges < RESET_ACTS)
+    if (deq_valid === 1'b1 && deq_ready && core_ports_live())
       record_dequeue(deq_desc);
     if (force_access > 0)
       deq_ready <= 1'b1;
@@ -894,7 +904,7 @@ module sedge_iqm_tb;
     end
     creq_held = creq_valid === 1'b1 && !creq_ready && !in_reset;
     creq_held_data = creq_data;
-    if (creq_valid === 1'b1 && creq_ready && reset_low_edges < RESET_ACTS)
+    if (creq_valid === 1'b1 && creq_ready && core_ports_live())
       record_creq(creq_data);
     creq_ready <= chance(creq_ready_percent);
   endtask
@@ -905,7 +915,7 @@ module sedge_iqm_tb;
     logic taken;
     if (traffic_budget < 400)
       traffic_budget = traffic_budget + traffic_percent;
-    taken = enq_valid && enq_ready === 1'b1;
+    taken = enq_valid && enq_ready === 1'b1 && core_ports_live();
     if (taken)
       record_enqueue(enq_desc);
     if (!enq_valid || taken) begin
