@@ -4,8 +4,8 @@
 # prerequisite, so that a missing database fails the check and starts no flow.
 CHECK_OUT := build/checks
 CHECK_THREADS := 4
-CHECK_ODB ?= build/flow/10_final.odb
-CHECK_SPEF ?= build/flow/10_final.spef
+CHECK_ODB ?= build/flow/12_final.odb
+CHECK_SPEF ?= build/flow/12_final.spef
 CHECK_FLOORPLAN_ODB ?= build/flow/2_floorplan.odb
 CHECK_STITCH_REPORT ?= build/flow/reports/scan_chains.txt
 CHECK_TOOL = $(MAKE) --no-print-directory -f checks/tool.mk

@@ -31,7 +31,10 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_memories.tcl
+# Register arrays stay registers, word by word, with the RTL's names. As
+# inferred memories, synthesis merged their words into wider ones whose
+# flip-flops match no RTL register.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS after this
 # file is read, so the list is an override.
@@ -65,3 +68,8 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# ECO on the routed design, with extracted parasitics. Sign-off extracts
+# again from the same rules, so small margins are enough.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5

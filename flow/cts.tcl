@@ -376,4 +376,6 @@ estimate_parasitics -placement
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 
+# Supplies of the cells that this stage added
+global_connect
 write_db $flow_out/7_cts.odb

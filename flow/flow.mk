@@ -8,7 +8,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ORFS_HOME) NUM_CORES=$(FLOW_THREADS)
 FLOW_STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan pdn scan gpl place cts repair grt route final gds views flow-check flow-check-bad
+.PHONY: synth floorplan pdn scan gpl place cts repair grt route eco final gds views flow-check flow-check-bad
 
 synth: $(FLOW_OUT)/1_synth.odb
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -20,8 +20,9 @@ cts: $(FLOW_OUT)/7_cts.odb
 repair: $(FLOW_OUT)/8_repair.odb
 grt: $(FLOW_OUT)/9_grt.odb
 route: $(FLOW_OUT)/10_route.odb
-final: $(FLOW_OUT)/10_final.odb
-gds: $(FLOW_OUT)/10_final.gds
+eco: $(FLOW_OUT)/11_eco.odb
+final: $(FLOW_OUT)/12_final.odb
+gds: $(FLOW_OUT)/12_final.gds
 views: $(FLOW_OUT)/views/sedge_iqm_fast.lib
 
 # Synthesis by ORFS, which keeps its own dependencies. The result is copied
@@ -62,14 +63,17 @@ $(FLOW_OUT)/9_grt.odb: $(FLOW_OUT)/8_repair.odb flow/grt.tcl constraints/func.sd
 $(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_grt.odb flow/route.tcl
 	$(FLOW_STAGE) STAGE=10_route SCRIPT=flow/route.tcl
 
-$(FLOW_OUT)/10_final.odb: $(FLOW_OUT)/10_route.odb flow/final.tcl constraints/func.sdc
-	$(FLOW_STAGE) STAGE=10_final SCRIPT=flow/final.tcl
+$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb flow/eco.tcl constraints/func.sdc
+	$(FLOW_STAGE) STAGE=11_eco SCRIPT=flow/eco.tcl
 
-$(FLOW_OUT)/10_final.gds: $(FLOW_OUT)/10_final.odb
+$(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/11_eco.odb flow/final.tcl constraints/func.sdc
+	$(FLOW_STAGE) STAGE=12_final SCRIPT=flow/final.tcl
+
+$(FLOW_OUT)/12_final.gds: $(FLOW_OUT)/12_final.odb
 	$(FLOW_STAGE) gds
 
 # Hand-off views, one session for each corner
-$(FLOW_OUT)/views/sedge_iqm_fast.lib: $(FLOW_OUT)/10_final.gds flow/views.tcl
+$(FLOW_OUT)/views/sedge_iqm_fast.lib: $(FLOW_OUT)/12_final.gds flow/views.tcl
 	$(FLOW_STAGE) STAGE=11_views_slow SCRIPT=flow/views.tcl VIEW_CORNER=slow
 	$(FLOW_STAGE) STAGE=11_views_fast SCRIPT=flow/views.tcl VIEW_CORNER=fast
 

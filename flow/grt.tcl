@@ -36,12 +36,8 @@ global_route -end_incremental -congestion_report_file $flow_out/reports/9_grt_co
 check_placement -verbose
 
 estimate_parasitics -global_routing
-timing_report $flow_out/reports/9_grt_setup.txt slow max
-timing_report $flow_out/reports/9_grt_hold.txt fast min
-report_checks -corner slow -path_delay max -group_path_count 1 -format full_clock_expanded \
-  > $flow_out/reports/9_grt_paths.txt
-report_checks -corner fast -path_delay min -group_path_count 1 -format full_clock_expanded \
-  > $flow_out/reports/9_grt_hold_paths.txt
-report_design_area
+stage_reports 9_grt
 
+# Supplies of the cells that this stage added
+global_connect
 write_db $flow_out/9_grt.odb

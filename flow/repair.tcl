@@ -23,14 +23,8 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-timing_report $flow_out/reports/8_repair_setup.txt slow max
-timing_report $flow_out/reports/8_repair_hold.txt fast min
-report_clock_skew -setup -corner slow
-report_clock_skew -hold -corner fast
-report_checks -corner slow -path_delay max -group_path_count 1 -format full_clock_expanded \
-  > $flow_out/reports/8_repair_paths.txt
-report_checks -corner fast -path_delay min -group_path_count 1 -format full_clock_expanded \
-  > $flow_out/reports/8_repair_hold_paths.txt
-report_design_area
+stage_reports 8_repair
 
+# Supplies of the cells that this stage added
+global_connect
 write_db $flow_out/8_repair.odb

@@ -29,9 +29,9 @@ gds:
 		--lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 		--reference-dir $(FLOW_OUT)
 	klayout -zz -rd design_name=$(DESIGN_NAME) \
-		-rd in_def=$(FLOW_OUT)/10_final.def \
+		-rd in_def=$(FLOW_OUT)/12_final.def \
 		-rd in_files="$(GDS_FILES)" -rd seal_file="" \
-		-rd out_file=$(FLOW_OUT)/10_final.gds \
+		-rd out_file=$(FLOW_OUT)/12_final.gds \
 		-rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/logs/10_gds.log 2>&1
-	test -s $(FLOW_OUT)/10_final.gds
+	test -s $(FLOW_OUT)/12_final.gds

@@ -34,3 +34,17 @@ proc timing_report {file corner side} {
   close $report
   puts [exec cat $file]
 }
+
+# A stage's closing reports: slack tables, worst paths and clock skew
+proc stage_reports {stage} {
+  global flow_out
+  timing_report $flow_out/reports/${stage}_setup.txt slow max
+  timing_report $flow_out/reports/${stage}_hold.txt fast min
+  report_checks -corner slow -path_delay max -group_path_count 1 -format full_clock_expanded \
+    > $flow_out/reports/${stage}_paths.txt
+  report_checks -corner fast -path_delay min -group_path_count 1 -format full_clock_expanded \
+    > $flow_out/reports/${stage}_hold_paths.txt
+  report_clock_skew -setup -corner slow
+  report_clock_skew -hold -corner fast
+  report_design_area
+}

@@ -17,13 +17,13 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 source $::env(PLATFORM_TCL)
-read_db $flow_out/10_final.odb
+read_db $flow_out/12_final.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
-read_spef $flow_out/10_final.spef
+read_spef $flow_out/12_final.spef
 
 # The model's arcs must not hold the driving cell of the SDC, which the top
 # level replaces with its own drivers.
@@ -34,6 +34,6 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/sedge_iqm.lef
   write_verilog $views/sedge_iqm.v
   write_sdc -no_timestamp $views/sedge_iqm.sdc
-  file copy -force $flow_out/10_final.spef $views/sedge_iqm.spef
-  file copy -force $flow_out/10_final.gds $views/sedge_iqm.gds
+  file copy -force $flow_out/12_final.spef $views/sedge_iqm.spef
+  file copy -force $flow_out/12_final.gds $views/sedge_iqm.gds
 }

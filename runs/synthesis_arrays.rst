@@ -20,10 +20,13 @@ Registers without a partner are free in the comparison, and everything that
 they feed then differs. The bench did not see it, since the merged memory is
 the same logic.
 
-The fix runs ``proc`` and ``memory -nowiden`` right after the design is read
-(``flow/synth_memories.tcl``, through ``SYNTH_CANONICALIZE_TCL``), so each array
-word becomes its own flip-flops before synthesis can widen it. On the new
-netlist (``signoff run -D flow=build/flow2 -D stage=1_synth --only rtl``):
+We tried two ways to keep the words apart and chose the second for its
+timing.
+
+The first runs ``proc`` and ``memory -nowiden`` right after the design is
+read, so each array word becomes its own flip-flops before synthesis can
+widen it. The comparison then passed (``signoff run -D flow=build/flow2 -D
+stage=1_synth --only rtl``):
 
 .. code-block:: text
 
@@ -31,23 +34,49 @@ netlist (``signoff run -D flow=build/flow2 -D stage=1_synth --only rtl``):
    registers  9212 of 9213 registers' next states proved equal to the RTL
    macros     1315 of 1315 macro inputs proved equal to the RTL
    random     0 differences from the RTL in 64 random runs of 20000 cycles
-   note: 1 of 29599 compare points rest on 20000 random cycles (u_link_rx.check_crc_good)
+
+But the early mapping left the descriptor store's write-buffer hit logic and
+the state pipeline's tag match in one long chain (``buffer_valid`` through the
+issue arbiter and a 20-entry tag match into ``update_from_bank``), and the
+design missed by 53 ps after placement and by 86 ps after the tree's repair.
+
+The second reads the RTL with ``--no-implicit-memories``, so slang never makes
+a memory of a register array (``SYNTH_SLANG_ARGS`` in ``flow/config.mk``). Its
+timing is close to the first netlist's. Its flip-flops carry the array's bits
+as one flat vector (``buffer_entry[103]``), which again matches no word of the
+RTL as the comparison reads it:
+
+.. code-block:: text
+
+   fail registers: 1531 of 5101 registers' next states differ from the RTL
+   note: 4170 registers of the RTL have no partner: u_request_gen.input_depth[1][12], ...
+   note: 4039 registers of the final netlist have no partner: u_descriptor_store.buffer_entry[0], ...
 
 .. list-table::
    :header-rows: 1
 
    * - Netlist
      - Cells
-     - Cell area with macros (um2)
+     - Placed core_clk WNS / TNS (ps)
      - Registers matched to the RTL
-   * - words merged
+   * - memories, words merged
      - 50,422
-     - 60,956
+     - -4.2 / -24.3
      - 3,513 of 7,098
-   * - word by word
+   * - ``memory -nowiden`` after reading
      - 50,688
-     - 60,983
+     - -53.4 / -355.5
      - 9,212 of 9,213
+   * - ``--no-implicit-memories``
+     - 52,898
+     - -11.5 / -249.3
+     - 3,570 of 5,101
+
+The flow keeps the third. The comparison with the RTL stays open for it, in
+``signoff/pending``: the netlist-to-netlist comparison passes, and the gate
+simulation passes on both netlists, but the register-by-register proof
+against the RTL needs names that match, which a rename of the flattened
+array bits after synthesis would give and which is not written yet.
 
 The same run's gate simulation failed in every run at 2 and 3 ns, before the
 reset had reached the flip-flops: the bench judged outputs from time zero,

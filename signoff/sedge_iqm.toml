@@ -6,12 +6,12 @@ patience = 4
 # named for a partial run (signoff run ... -D stage=6_place --only crossings).
 [vars]
 flow = "build/flow"
-stage = "10_final"
+stage = "12_final"
 
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/$stage.odb"
-gds = "$flow/10_final.gds"
+gds = "$flow/12_final.gds"
 
 # Modes
 [[mode]]
