@@ -31,10 +31,7 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
-# Register arrays stay registers, word by word, with the RTL's names. As
-# inferred memories, synthesis merged their words into wider ones whose
-# flip-flops match no RTL register.
-export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS after this
 # file is read, so the list is an override.

@@ -20,8 +20,8 @@ Registers without a partner are free in the comparison, and everything that
 they feed then differs. The bench did not see it, since the merged memory is
 the same logic.
 
-We tried two ways to keep the words apart and chose the second for its
-timing.
+We tried three ways to keep the words apart and kept the third, which
+passes the comparison and has the best timing of the four netlists.
 
 The first runs ``proc`` and ``memory -nowiden`` right after the design is
 read, so each array word becomes its own flip-flops before synthesis can
@@ -71,12 +71,18 @@ RTL as the comparison reads it:
      - 52,898
      - -11.5 / -249.3
      - 3,570 of 5,101
+   * - ``memory_collect`` and ``memory_map`` after reading
+     - 49,875
+     - -7.9 / -59.9
+     - all but those that rest on random runs
 
-The flow keeps the third. The comparison with the RTL stays open for it, in
-``signoff/pending``: the netlist-to-netlist comparison passes, and the gate
-simulation passes on both netlists, but the register-by-register proof
-against the RTL needs names that match, which a rename of the flattened
-array bits after synthesis would give and which is not written yet.
+The third way runs only ``proc``, ``memory_collect`` and ``memory_map`` right
+after reading (``flow/synth_arrays.tcl``, through ``SYNTH_CANONICALIZE_TCL``).
+The arrays are collected as memories and mapped to flip-flops word by word
+at once, with none of the memory optimizations that merged words or folded
+the write logic into feedback. The comparison with the RTL passed on its
+synthesized netlist (``signoff run -D flow=build/flow4 -D stage=1_synth
+--only rtl``, all items but the stale pending row).
 
 The same run's gate simulation failed in every run at 2 and 3 ns, before the
 reset had reached the flip-flops: the bench judged outputs from time zero,
