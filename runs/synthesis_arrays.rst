@@ -74,7 +74,7 @@ RTL as the comparison reads it:
    * - ``memory_collect`` and ``memory_map`` after reading
      - 49,875
      - -7.9 / -59.9
-     - all but those that rest on random runs
+     - 9,212 of 9,213 (one rests on random runs)
 
 The third way runs only ``proc``, ``memory_collect`` and ``memory_map`` right
 after reading (``flow/synth_arrays.tcl``, through ``SYNTH_CANONICALIZE_TCL``).
