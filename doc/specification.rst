@@ -735,3 +735,19 @@ interface document and this one, and has these runs:
      - ``creq_ready`` held low, all descriptors in use
    * - limits_link
      - full ready FIFO, grant bursts at link rate to one bank, a lost grant and its retry, balance saturation, and deferred listings counted against the queues left unlisted
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 1a4248a, and the files under
+``rtl/`` have not changed since. From here on an RTL change needs a reason
+from a report, a review or a failing test, and the commit that makes it
+names that reason. Synthesis maps register arrays to flip-flops word by word
+right after reading, so that every register keeps its RTL name.
+
+Known weakness: the cache holds 20 entries, but the high-water mark stops
+allocation at 16 valid entries. No bench run had more than 16 valid, and
+entries 17 to 19 were never allocated, so they serve no function at this
+size. The size was chosen in trial synthesis as the one
+nearest the planned cell count. Any change of the size is an RTL change under
+the rule above.

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run of the flow that decided something. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with ideal clocks, 35 ps setup uncertainty, 5% derate and
-10% on the macros. No run has reached clock-tree synthesis or routing yet, so
-hold, overflow and DRC columns are empty.
+Every run of the flow that decided something. Setup is at the slow corner
+(SS, 0.63 V, 100 C) and hold at the fast corner, with 35 ps setup and 10 ps
+hold uncertainty, 5% derate and 10% on the macros. Up to placement the clocks
+are ideal; after the tree they are propagated. WNS and TNS are core_clk's,
+the worst clock in every run. Parasitics are estimated from placement or
+global routing until the final row, which reads the extracted SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,63 @@ hold, overflow and DRC columns are empty.
      - not run
      - 8,184 (63,135 with macros)
      - ``third_placement.rst``
+   * - fourth placement
+     - 8a6986c
+     - placement
+     - -4.2
+     - -24.3
+     - not run
+     - not run
+     - not run
+     - 63,135 with macros
+     - ``clock_tree.rst``
+   * - tree and repair, words merged
+     - 8a6986c
+     - clock tree
+     - -0.2
+     - -0.2
+     - +13.4
+     - not run
+     - not run
+     - 63,761 (55%)
+     - ``clock_tree.rst``
+   * - global route, words merged
+     - 39f2f53
+     - global route
+     - -1.5
+     - -2.6
+     - +15.0
+     - 0
+     - not run
+     - 63,793 (55%)
+     -
+   * - detailed route, words merged
+     - 4224080
+     - detailed route, iteration 1
+     -
+     -
+     -
+     - 0
+     - 22,872 after iteration 0
+     -
+     - stopped for the next netlist
+   * - arrays mapped with memory optimization
+     - 4224080
+     - clock tree
+     - -85.7
+     - -4,878.6
+     - +13.4
+     - not run
+     - not run
+     -
+     - ``synthesis_arrays.rst``
+   * - arrays without memory inference
+     - dd037b1
+     - clock tree
+     - -0.3
+     - -0.3
+     - +14.9
+     - not run
+     - not run
+     -
+     - ``synthesis_arrays.rst``
