@@ -70,3 +70,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # again from the same rules, so small margins are enough.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+
+# The repair itself is off. On the first routed design, repair_timing in the
+# incremental global route stopped with RSZ-0074 (a net's global route
+# reached one of its two pins), so the stage only reports timing until the
+# ECO is reworked.
+export ECO_REPAIR = 0

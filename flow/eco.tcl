@@ -18,13 +18,20 @@ read_spef -corner fast $flow_out/reports/11_eco_before.spef
 source flow/timing_report.tcl
 timing_report $flow_out/reports/11_eco_before_setup.txt slow max
 timing_report $flow_out/reports/11_eco_before_hold.txt fast min
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
 
+# Extraction drops the router's patches from the database in memory, so an
+# unchanged design passes on as the routed file itself.
 if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
   puts "eco: nothing to repair"
-  write_db $flow_out/11_eco.odb
+  file copy -force $flow_out/10_route.odb $flow_out/11_eco.odb
+  exit
+}
+if {!$::env(ECO_REPAIR)} {
+  puts "eco: repair is off, the routed design passes unchanged"
+  file copy -force $flow_out/10_route.odb $flow_out/11_eco.odb
   exit
 }
 

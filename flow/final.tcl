@@ -14,7 +14,16 @@ global_connect
 write_db $flow_out/12_final.odb
 
 write_def $flow_out/12_final.def
-write_verilog $flow_out/12_final.v -remove_cells [find_physical_only_masters]
+# The netlist leaves out fill and taps, which have no logic.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $flow_out/12_final.v -remove_cells $physical_only
 
 # One set of extraction rules serves both corners, so each corner reads the
 # same SPEF.

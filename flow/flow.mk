@@ -47,9 +47,9 @@ $(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/3_pdn.odb flow/scan.tcl
 $(FLOW_OUT)/5_gpl.odb: $(FLOW_OUT)/4_scan.odb flow/gpl.tcl flow/stitch.tcl constraints/func.sdc
 	$(FLOW_STAGE) STAGE=5_gpl SCRIPT=flow/gpl.tcl
 
-$(FLOW_OUT)/6_place.odb: $(FLOW_OUT)/5_gpl.odb flow/place.tcl flow/picture.tcl constraints/func.sdc
+$(FLOW_OUT)/6_place.odb: $(FLOW_OUT)/5_gpl.odb flow/place.tcl constraints/func.sdc
 	$(FLOW_STAGE) STAGE=6_place SCRIPT=flow/place.tcl
-	$(FLOW_STAGE) picture STAGE=6_place_picture SCRIPT=flow/picture.tcl
+	$(FLOW_STAGE) picture STAGE=6_place_picture SCRIPT=flow/picture.tcl PICTURE_STAGE=6_place
 
 $(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_place.odb flow/cts.tcl
 	$(FLOW_STAGE) STAGE=7_cts SCRIPT=flow/cts.tcl
@@ -71,6 +71,7 @@ $(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/11_eco.odb flow/final.tcl constraints/func
 
 $(FLOW_OUT)/12_final.gds: $(FLOW_OUT)/12_final.odb
 	$(FLOW_STAGE) gds
+	$(FLOW_STAGE) picture STAGE=12_final_picture SCRIPT=flow/picture.tcl PICTURE_STAGE=12_final
 
 # Hand-off views, one session for each corner
 $(FLOW_OUT)/views/sedge_iqm_fast.lib: $(FLOW_OUT)/12_final.gds flow/views.tcl

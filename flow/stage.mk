@@ -8,6 +8,7 @@ include $(PLATFORM_DIR)/config.mk
 export FLOW_OUT
 export STAGE
 export VIEW_CORNER
+export PICTURE_STAGE
 
 .PHONY: stage picture
 stage:
@@ -18,7 +19,7 @@ stage:
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
 		-log $(FLOW_OUT)/logs/$(STAGE).log $(SCRIPT) < /dev/null
-	test -s $(FLOW_OUT)/reports/6_place.png
+	test -s $(FLOW_OUT)/reports/$(PICTURE_STAGE).png
 
 # GDS from the final DEF and the cells' layouts. The layout technology's LEF
 # paths are made relative to the DEF's folder, so that KLayout finds the vias.

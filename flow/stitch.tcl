@@ -86,7 +86,8 @@ foreach inst [$block getInsts] {
     error "stitch: [$inst getName] is a $cell, and chains hold rising-edge flip-flops only"
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
-  if {[regexp {\.stage1[\[$]} [$inst getName]]} {
+  # Bit names in the database escape their brackets (stage1\[5\]).
+  if {[regexp {\.stage1(\\?\[|\$)} [$inst getName]]} {
     lappend first_stages $inst
     continue
   }
