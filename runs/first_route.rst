@@ -80,3 +80,19 @@ database, and extraction drops the router's patches. The stage now passes
 the routed file on as it is when it changes nothing, and the final stage
 writes its database and DEF before it extracts. The run was stopped, and the
 whole sign-off was run again on the rebuilt final database.
+
+The project's own checks on the final database with its SPEF (``make -k
+checks``, then ``make -k checks-bad``, each of which failed with its own
+message) gave:
+
+.. code-block:: text
+
+   domain    corner  sinks macros   min_ps   max_ps  mean_ps  skew_ps
+   core_clk  slow    8563     21    257.3    332.8    293.0     75.5
+   core_clk  fast    8563     21    179.9    236.2    201.3     56.3
+   rx_clk3   slow     124      1     80.8    103.2     85.0     22.4
+   clock_tree: passed (skew at most 80 ps, insertion delay at most 350 ps)
+   gray_bus: passed, 8 buses of 6 bits      (largest spread 26.8 ps, latest bit 413.7 ps)
+   slvt_share: passed, SLVT is 10.12% of the logic cells, at most 28.00%
+   outline: die 422.820 x 281.880 um, aspect 1.5000
+   SCAN_FLUSH PASS: 20 chains, 598 shifts

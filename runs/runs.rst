@@ -121,3 +121,43 @@ global routing until the final row, which reads the extracted SPEF.
      - not run
      -
      - ``synthesis_arrays.rst``
+   * - arrays mapped word by word, placement
+     - 9e5d662
+     - placement
+     - -7.9
+     - -59.9
+     - not run
+     - not run
+     - not run
+     - 63,199 (54%)
+     - ``synthesis_arrays.rst``
+   * - first route, tree and repair
+     - 9e5d662
+     - clock tree
+     - 0.0
+     - 0.0
+     - +12.9
+     - not run
+     - not run
+     - 63,734 (55%)
+     - ``first_route.rst``
+   * - first route, global route
+     - 9e5d662
+     - global route
+     - -38.5
+     - -233.2
+     - +15.0
+     - 0
+     - not run
+     - 63,763 (55%)
+     - ``first_route.rst``
+   * - first route, detailed route and sign-off
+     - 9e5d662
+     - GDS, whole sign-off
+     - -32.9
+     - -804.1
+     - -1.2
+     - 0
+     - 0 from the router and the sign-off checker; 0 deck markers beyond the stock classes
+     - 63,763 (55%)
+     - ``first_route.rst``
