@@ -96,3 +96,37 @@ message) gave:
    slvt_share: passed, SLVT is 10.12% of the logic cells, at most 28.00%
    outline: die 422.820 x 281.880 um, aspect 1.5000
    SCAN_FLUSH PASS: 20 chains, 598 shifts
+
+Worst slack in the whole sign-off run, by mode and corner (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - -32.9
+     - +16.5
+   * - func
+     - TT
+     - +185.6
+     - +8.3
+   * - func
+     - FF
+     - +268.2
+     - -1.2
+   * - shift
+     - SS
+     - +544.3
+     - +16.5
+   * - shift
+     - TT
+     - +623.1
+     - +8.3
+   * - shift
+     - FF
+     - +662.2
+     - -1.2
