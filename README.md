@@ -34,7 +34,7 @@ sign-off run, unless a row names another run.
 | Gray buses, every bit | under 900 ps | 413.7 ps at most | `make check-gray-bus` |
 | sustained uniform throughput | 90% of peak | 95.27% | bench `workload` |
 | latency, empty queue with credit | 10 cycles | 8 | bench `latency` |
-| lanes lock and deskew, 16 words of skew, ±100 ppm | lock | locks and deskews; missed and false markers, overflow and skew beyond the window handled | bench `lanes`, `lane_limits` |
+| lanes lock and deskew, under 16 words of skew, ±100 ppm | lock | locks and deskews at 15 words and independent offsets; missed and false markers, overflow and skew beyond the window handled | bench `lanes`, `lane_limits` |
 | SLVT share | 28% | 10.12% of the logic cells | `make check-slvt` |
 | outline and starting utilization | 1.5 : 1, 53% | 422.820 x 281.880 um, 0.530 at the floorplan, 55% after routing | `make check-outline` |
 | signals on M1 to M7 | M7 | M7 | `signoff run` (routing) |
@@ -46,6 +46,10 @@ sign-off run, unless a row names another run.
 | scan chains | 600 flops, one domain each | 4 x 123 (lanes), 16 x 533 or 534 (core); flush passes | `make check-scan-flush` |
 | coverage | 90% of lines and branches | 99.80% and 98.94% | `signoff run` (coverage) |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run` (mutants) |
+
+The SRAM macros have only a typical Liberty view, derated by 10% at every
+corner, and their power is the specification's fixed figure, so the timing,
+power and IR-drop figures that involve them are estimates.
 
 ## Documents
 
