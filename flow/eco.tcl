@@ -22,15 +22,12 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
 
-# Extraction drops the router's patches from the database in memory, so an
-# unchanged design passes on as the routed file itself.
-if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
-  puts "eco: nothing to repair"
-  file copy -force $flow_out/10_route.odb $flow_out/11_eco.odb
-  exit
-}
-if {!$::env(ECO_REPAIR)} {
-  puts "eco: repair is off, the routed design passes unchanged"
+# Extraction drops the router's patches from the database in memory, so a
+# design that needs no repair, or runs with the repair off, passes on as the
+# routed file itself.
+set met [expr {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)}]
+if {$met || !$::env(ECO_REPAIR)} {
+  puts [expr {$met ? "eco: nothing to repair" : "eco: repair is off, the routed design passes unchanged"}]
   file copy -force $flow_out/10_route.odb $flow_out/11_eco.odb
   exit
 }

@@ -75,8 +75,8 @@ $(FLOW_OUT)/12_final.gds: $(FLOW_OUT)/12_final.odb
 
 # Hand-off views, one session for each corner
 $(FLOW_OUT)/views/sedge_iqm_fast.lib: $(FLOW_OUT)/12_final.gds flow/views.tcl
-	$(FLOW_STAGE) STAGE=11_views_slow SCRIPT=flow/views.tcl VIEW_CORNER=slow
-	$(FLOW_STAGE) STAGE=11_views_fast SCRIPT=flow/views.tcl VIEW_CORNER=fast
+	$(FLOW_STAGE) STAGE=13_views_slow SCRIPT=flow/views.tcl VIEW_CORNER=slow
+	$(FLOW_STAGE) STAGE=13_views_fast SCRIPT=flow/views.tcl VIEW_CORNER=fast
 
 # Floorplan and scan targets on the globally placed design
 flow-check: $(FLOW_OUT)/5_gpl.odb
