@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include model/model.mk
 include checks/checks.mk
+include tb/bench.mk
 
 # Reference model
 refmodel:
@@ -31,7 +32,7 @@ early: $(FLOW_OUT)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_THREADS) --out build/signoff/early
 
 # What CI runs on every landing
-ci: refmodel bench-mutants reset-x gpl flow-check flow-check-bad early
+ci: refmodel bench-mutants bench-cache bench-cache-bad reset-x gpl flow-check flow-check-bad early
 
 test: ci
 
@@ -43,6 +44,7 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-bad || status=1; \
+	$(MAKE) -k views-sdc-bad views-lef-bad || status=1; \
 	$(MAKE) reset-x || status=1; \
 	exit $$status
 

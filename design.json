@@ -95,11 +95,12 @@
       "+test=latency",
       "+test=lanes",
       "+test=reset_alone",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=hazards",
       "+test=limits_fill",
       "+test=limits_link",
-      "+test=lane_limits"
+      "+test=lane_limits",
+      "+test=cache_fill"
     ]
   },
   "spec": "doc/specification.rst",

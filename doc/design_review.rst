@@ -67,3 +67,81 @@ that covers it (runs as in the specification's Verification table).
      - medium
      - One odd slot in 64 is reserved for the scan while the ready FIFO has room.
      - ``limits_link`` (600 eligible queues with ``deq_ready`` low, then traffic at 80% of peak; full peak is not run, since a scan pass then takes about 524,000 cycles)
+
+High-water mark of one spare entry and parallel tag compare
+-----------------------------------------------------------
+
+This change moves the high-water mark to one spare entry, compares every issue
+candidate with the cache tags, the queue in U and the queue at D before the
+grant, and stores each entry's bank as a one-hot code. It was reviewed against
+the specification's sections Stages, Cache and bypass, Issue arbiter and RTL
+freeze, with the RTL of ``iqm_state_pipe`` and the pipeline model as they
+stand. The cache now has 17 entries, so the mark is 16.
+
+We found no failing case in the pipeline's rules or in the RTL. The one fault
+below was in the specification's figures, and the specification now gives
+them for 17 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1. Three places still give the figures of 20 entries. The Verification table asks cache_fill for a ring of 18 queues of bank 0, "one fewer than the mark", with no grant dropped, and the text after it says that 18 cached queues must never cost a slot. With a mark of 16 at most 16 queues are cached at the start of a cycle, so a ring of 18 can never be held. The bench cycles over 15 and 17 queues. The cache probe paragraph gives its message and results for 20 entries, and Cache and bypass counts five candidates by 20 tags, where 17 entries need 85 compares.
+     - low
+     - The figures restated for 17 entries (rings of 15 and 17 queues, the probe's message and results at 17 entries, 85 tag compares), done.
+     - ``cache_fill`` (rings of ``HIGH_WATER - 1`` and ``HIGH_WATER + 1`` queues)
+
+These cases were worked cycle by cycle through the specification and the RTL,
+with no fault found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What was checked
+   * - Allocation at the mark
+     - 15 valid entries at the start of cycle t and one-bank traffic, so that nothing retires while operations issue. The operation in U allocates and the mark is set at the end of t. In t + 1 the slot and the mask are empty, the operation issued in t takes the 17th entry, and the oldest unpinned entry retires, since at most two are pinned (the DEQs at D and C). In t + 2 another retires and the mark clears. No allocation finds the cache full, and the count at the start of a cycle never passes 16.
+   * - No spare entry
+     - With a mark of 17, 16 valid entries at the start of t leave the mark clear and the allocation in t fills the cache. Unless an entry retired in t, which the mask can prevent, the operation issued in t finds no free entry in t + 1. One spare entry is the least that works.
+   * - Mark set in the cycle of a retirement
+     - The mark register is loaded from the count after the cycle's allocation and retirement, so an allocation at 15 with a retirement leaves the mark clear, and one at 16 with a retirement keeps it set. The arbiter never acts on a stale count.
+   * - Configuration access after a QUEUE_SELECT write
+     - The write issues in t - 1 and is in U in t, and the register takes the value at the end of t. A configuration read at the link head in t uses the written queue for its tag compare, its U compare, its bank row and the link bank of the mask. If the read loses the slot in t, it uses the register in t + 1, which then holds the same queue.
+   * - Charge merge with the parallel compare
+     - DEQ of q at I in cycle 0, charge at C in cycle 3. A GRANT of q issued in 2 is marked merged by its own compare with the queue at D, so U in 3 applies the grant and then the charge in one write. A GRANT issued in 1 takes the bypass from U, and one issued in 3 hits the pinned entry and reads it in U after the charge. A candidate on q that is not granted drops its merged flag with its other results.
+   * - Retirement against the bank read
+     - In every branch of the arbiter the mask holds the bank of the operation that issues, so a retirement never meets a read on one bank. The stored bank code equals the decode of the tag at every write.
+   * - Retirement of an entry whose queue is a candidate that is not granted
+     - Odd cycle, a DEQ on bank 0 issues and the link head on bank 1, not urgent, is outside the mask. Its entry retires, and its hit is dropped with the grant. In the next cycle the link head misses and reads the row written at the end of the cycle before. The granted candidate's own entry can't retire, because its bank is masked.
+   * - Slot with no issue
+     - The grant is empty, so U loads no entry select, no bank source and no merge, no bank is read, and no entry is held back from retirement. The scan candidate's hit and bypass flags reach U, but nothing uses them without a valid operation.
+   * - A queue popped again before its charge
+     - This is kept out by the listed rule, not by the cache. If the ready FIFO presented such a queue, the first charge would unpin the shared entry, which could then retire in the cycle of the second charge and lose it.
+
+Besides these cases we ran a random-stimulus simulation of ``iqm_state_pipe``
+alone (Verilator), which is not kept in the repository. It models the ready
+FIFO, the heads of the link-operation FIFO and the enqueue unit, and the
+QUEUE_SELECT register. It checks every U copy against a reference of each
+queue's entries, the bank row of every uncached queue, the count and the mark,
+duplicate tags, the bank codes and retirement against the bank read. Every run
+also compares the ports with the module as it was before the change. 40 runs
+of 300,000 cycles over 2 to 100 queues, on one bank or on all four, passed at
+8, 17 and 32 entries against the old module with its mark moved to one spare
+entry. At 17 entries they also gave the same outputs as the old module at 20
+entries with its mark of 16. The one-bank runs held the cache at its mark in
+a quarter to a third of their cycles. Mutants with no spare entry, with the mark
+loaded from the count before the cycle, without the retirement mask, without
+the bypass in the compare, with a wrong bank code, and with the configuration
+queue taken from the register alone each failed it. A run whose ready FIFO
+head was random lost a charge in the way the last case above describes.
+
+Not checked: the timing of the parallel compare and the trial synthesis cell
+counts (no synthesis or timing run was made for this review), the pipeline
+model and the bench (read, not run), initialization and resets in mid-traffic
+(the simulation starts once, after initialization), and whether the inputs of
+the retirement mask from other units come straight from flops.

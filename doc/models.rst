@@ -297,8 +297,10 @@ an answer. Those marked with a finding below came from a counterexample.
 - The flow-control source must repeat its state, because the IQM has no way to
   recover a lost resume (finding 2).
 - The high-water margin must cover every operation that can issue after the
-  count reaches the mark. In the model's timing that is one, so the mark is one
-  below the cache size (finding 5).
+  count reaches the mark. The model's mark is a register loaded from the count
+  at the end of each cycle, with the RTL's timing, so that is one operation and
+  the mark is one below the cache size (finding 5), as the specification
+  derives for the RTL.
 - Two pushes to the ready FIFO in one cycle take the charge's first. A push
   that finds no room leaves the queue unlisted for the scan.
 - The ready FIFO's room counts the pop of the same cycle.

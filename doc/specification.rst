@@ -275,7 +275,7 @@ Stages
      - Work
    * - I (issue)
      - t
-     - arbiter picks the operation; the state and pointer banks of the queue are read; the queue id is compared with the cache tags and with the queue in U
+     - every candidate's queue id is compared with the cache tags and with the queue in U, the arbiter picks the operation and its grant selects that candidate's results, and the state and pointer banks of its queue are read
    * - U (update)
      - t + 1
      - newest copy of the entries from the cache or the banks; new entries computed and written into the cache; list and request decisions; a DEQ starts the descriptor read of the head slot
@@ -292,12 +292,14 @@ slot.
 Cache and bypass
 ~~~~~~~~~~~~~~~~
 
-The cache has ``CACHE_ENTRIES`` entries (a parameter, 8 to 32, and 20 in
-this build: at trial synthesis 16 entries gave 47,474 cells and 20 gave
-50,422, the nearest to the planned 50,000). Each holds a
-valid flag, the queue id, the state and pointer entries, and a pinned flag.
-Every U and C writes into the cache. The U stage takes its entries from, in
-order of priority:
+The cache has ``CACHE_ENTRIES`` entries (a parameter, 8 to 32, and 17 in this
+build). A trial synthesis of the RTL with the parallel compare below gave
+49,351 cells at 16 entries, 50,010 at 17, 51,149 at 18 and 52,850 at 20, and
+17 is the nearest to the planned 50,000. Each holds a valid flag, the queue id, its
+bank as a four-bit one-hot code, the state and pointer entries, and a pinned
+flag. The bank code is written with the tag at allocation. Every U and C
+writes into the cache. The U stage takes its entries from, in order of
+priority:
 
 1. the cache entry that the previous cycle's U stage wrote, when the queue is
    the same (the bypass that requirement 7 asks for),
@@ -307,6 +309,19 @@ order of priority:
 A cache entry is read in U, not at I, so it already holds every U and C write
 of earlier cycles, the charge of the same queue included. A miss allocates a
 free entry.
+
+The compare at I runs on every issue candidate in parallel, before the arbiter
+decides. The ENQ candidate, the ready FIFO head, the link head, the
+configuration queue (``QUEUE_SELECT``) and the scan queue each get their own
+hit vector over the tags, their own compare with the queue in U, and their own
+bank and row. The grant comes late in the cycle, and it only picks one
+candidate's results with AND-OR selects: the entry select and the source
+selects loaded into U, and the bank read enable and address. In a cycle that
+issues nothing the U registers load the scan queue's results, which U then
+ignores, and no bank is read. We spend 85 13-bit compares (five
+candidates by 17 tags) where one set of 17 would do, because the compare
+behind the grant was the worst path of the first route at SS (-32.9 ps into
+``update_from_bank`` and the state bank addresses).
 
 Head rule: the charge writes head := next only when the depth before its pop
 was above one. When the pop took the queue's last descriptor, the next pointer
@@ -340,9 +355,34 @@ at I". The pipeline model checks the mask rule, modelled as the issued bank or
 every bank. It costs a few more high-water stalls
 and about 1.4% of one-bank throughput in the unit bench.
 
-High-water mark: when the valid entries reach ``CACHE_ENTRIES - 4``, the
-arbiter leaves the next slot empty, so that a retire can happen. The four
-spare entries cover the allocations of the operations already in flight.
+The mask test uses the stored bank code, so each entry needs a four-bit AND
+against the mask, and the retiring entry's bank is an OR of its code, with no
+decode after the tag select.
+
+High-water mark: while the valid entries number ``HIGH_WATER`` or more, the
+arbiter leaves the slot empty, so that an entry can retire. The mark is a
+register, loaded at the end of every cycle from the count that includes that
+cycle's allocation and retirement. ``HIGH_WATER`` is
+``CACHE_ENTRIES - SPARE_ENTRIES``, and the spare count follows from the
+pipeline. An operation that issues at I in cycle t allocates at U in cycle
+t + 1, at most one entry retires in a cycle, and a charge at C never
+allocates. Take the worst case, a count of ``HIGH_WATER - 1`` at the start of
+cycle t. The mark is clear, so an operation issues. The operation in U in
+cycle t (issued in t - 1) allocates, the count reaches ``HIGH_WATER`` at the
+end of t, and the mark is set. Cycle t + 1 issues nothing, but the operation
+issued in t allocates in t + 1 and needs a free entry at its start, when the
+count is ``HIGH_WATER``. Nothing allocates in t + 2. No retirement helps,
+because one in cycle t can be held back by the mask, and one in t + 1 frees
+its entry only at the end of the cycle, after the allocation has chosen. So
+the count peaks at ``HIGH_WATER + 1``, one spare entry is enough, and
+``SPARE_ENTRIES`` is 1. With 17 entries the mark is 16, and the last free
+entry goes to the operation issued in the cycle that set the mark.
+
+Note that the mask is empty in the cycle after the mark is set, and at most
+two entries are pinned then (the DEQs at D and C), so an entry always retires
+in that cycle. The count at the start of a cycle therefore never exceeds
+``HIGH_WATER``. All 17 entries are in use only within a cycle in which the
+last free entry is allocated while another retires.
 
 Issue arbiter
 ~~~~~~~~~~~~~
@@ -626,9 +666,11 @@ Floorplan
 ---------
 
 The 16 2048x39 macros take 16 x 20.33 x 166.6 = 54,190 um2, and the five
-small macros 770 um2 more, 54,951 um2 in all. The first synthesis sets the
-cell area, and the core is sized for a starting utilization of 53% at 1.5 : 1
-(width : height). With about 8,000 um2 of cells the core is about 422 x 281 um.
+small macros 770 um2 more, 54,951 um2 in all. The first synthesis set the
+cell area, and the die was sized for a starting utilization of 53% at 1.5 : 1
+(width : height). Since RTL freeze the die is fixed at 422.820 x 281.880 um,
+so a later netlist changes the starting utilization a little (0.533 with the
+netlist of 52,850 cells) but never the outline.
 
 - A north strip about 15 um high holds the input buffers and the first
   ``pbuf`` stage.
@@ -647,6 +689,14 @@ cell area, and the core is sized for a starting utilization of 53% at 1.5 : 1
 - ``pbuf`` pins are centred on the north and south edges, bit i at the same x
   on both, on M5. The full-cycle segment between the stages runs over the
   macros on M5 and M7, which the macros leave free (they block M1 to M4).
+- The first ``pbuf`` stage is held to the north strip and the second to a
+  strip 4.32 um high along the south edge, each by a placement region that
+  takes the 576 flops found by name. Without them the placer spread the first
+  stage into the band, and the input nets from the north pins crossed the die
+  unbuffered (up to 0.54 ns of slew on the first route).
+- Each constant load gets a tie cell of its own next to it. Synthesis leaves
+  one tie cell for each constant, and on the first route one tie cell in the
+  band drove the port buffer of ``creq_data[47]`` at 6.85 ns of slew.
 
 Read data pins are at the bottom of each macro, next to the south band, and
 address pins at the top, where a whole cycle is available.
@@ -666,12 +716,28 @@ tree below it. The ready FIFO and each lane buffer's core clock pin hang on the
 nearest leaf of the register tree that has no other macro, since a macro
 clock pin loads a leaf like 25 flops.
 
-The branches differ in depth, so each is balanced to the latest one by a
-chain of delay buffers at its root. At the slow corner, with placement
-parasitics, the branch means then lie within 324 +/- 10 ps. Clock wiring is
-on M5 and above, and its delay is estimated on M5. Each lane tree is local
-to the west edge, with the lane buffer's write clock pin on a leaf of its
-own.
+The branches differ in depth, so each is first balanced to the latest one by
+a chain of delay buffers at its root. Branch means still leave the register
+tree's own spread and the spread between a spine's leaves, 57 ps at the
+sinks on the first route's tree, so every leaf is then brought to the
+latest leaf, level by level from the root: delay buffers (BUFx2 LVT, about
+19 ps each) for the bulk of its gap and one faster buffer (BUFx2 SLVT, about
+14 ps) where half of that is left. A net that drives sinks and buffers at
+once first gets a buffer of its own for its sinks, so that delay for them
+does not also delay the leaves below. At the slow corner, with placement
+parasitics and no derate, the sinks then lie within about 25 ps. Leaves
+hold at most 24 sinks within 50 um, where 30 within 60 um gave 63.5 ps of
+clock-pin slew at TT on the first route, against the 60 ps limit of the
+sign-off. Clock wiring is on M5 and above, and its delay is estimated on M5.
+Each lane tree is local to the west edge, with the lane buffer's write clock
+pin on a leaf of its own.
+
+One flop gets useful skew. ``u_dequeue.deq_room`` launches the worst paths
+after the tree (busy banks, retirement select and the bank write data and
+address, 22 ps short on the tree stage without it), and has 140 ps of setup
+slack at its own input, so it is clocked at least 35 ps earlier by a buffer
+of its own higher up its leaf's chain. The domain's skew stays within its
+80 ps limit, which the project's check measures over all sinks.
 
 Skew and insertion delay are measured over every sink of a domain, macro
 clock pins included, at both corners with the routed parasitics. Insertion
@@ -684,9 +750,62 @@ Power grid
 
 M1 and M2 rails, M5 and M6 straps over the core and across the macros' M4
 supply pins, then M7, M8 and M9 straps. Signals stay on M2 to M7. The chip's
-bumps, on a 50 um pitch for each rail, are the power sources. Static IR drop
-must stay within 3% per rail, with 5 mW for each 2048x39, 1 mW for each 32x46
-and 2 mW for the 256x32 added to each macro.
+bumps, on a 50 um pitch for each rail, are the power sources, the ground bumps
+offset from the power bumps by half a pitch in x and y. Static IR drop must
+stay within 3% per rail, with 5 mW for each 2048x39, 1 mW for each 32x46 and
+2 mW for the 256x32 added to each macro.
+
+The grid is sized from the current it carries. On the workload the block
+draws 174 mW at TT, 249 mA on each rail, and 3% of 0.7 V leaves 21 mV. The
+die average is 1.46 uW/um2, so a bump feeds about 3.7 mW (5.2 mA). The lane
+buffers are the exception: each 32x46 draws 4.6 mW by its Liberty view plus
+the stated 1 mW, 5.6 mW on 6.08 x 16.8 um, 37 times the die average, and all
+four sit in the south-west corner, where the nearest ground bump is 50 um
+away (the ground bumps start half a pitch in).
+
+.. list-table:: Straps (width, pitch for one net) and their sheet resistance in one direction
+   :header-rows: 1
+
+   * - Layer
+     - First route
+     - Now
+     - Sheet (ohm/sq), now
+   * - M5 (vertical)
+     - 0.12 um, 5.4 um
+     - 0.12 um, 5.4 um
+     - 20.8
+   * - M6 (horizontal)
+     - 0.288 um, 5.4 um
+     - 0.288 um, 5.4 um
+     - 7.1
+   * - M7 (vertical)
+     - 0.544 um, 21.6 um
+     - 0.544 um, 10.8 um
+     - 8.0
+   * - M8 (horizontal)
+     - 1.6 um, 25 um
+     - 2.0 um, 5 um
+     - 1.0
+   * - M9 (vertical)
+     - 1.6 um, 25 um
+     - 2.0 um, 5 um
+     - 1.0
+
+The sheet of a net's straps is the layer's 0.401 ohm/sq (M7 to M9 in the
+sign-off resistances) times pitch over width. M8 and M9 carry no signals, so
+they are almost solid: 2.0 um is the widest strap that the technology allows
+on them, and two nets at a 5 um pitch cover 80% of each layer. That cuts the
+top mesh from 6.3 to 1.0 ohm/sq. At the first route's 6.3 ohm/sq, a bump's
+5 mA spreading to the middle of its cell already cost about 11 mV, and the
+corner's current, led 50 um to its ground bump, far more. M7 also carries
+signals, so its straps only come twice as close, which uses 10% of its
+tracks. Each lane buffer has a grid of its own over it (M5 0.216 um at
+1.08 um, M6 0.288 um at 2.16 um, M7 0.544 um at 2.4 um), so that its M4 pins
+reach M8 through short straps and many vias, where the core grid gave it one
+M5 strap of 0.12 um for each net.
+
+Results by rail (worst drop, its location and the whole-die map) are kept in
+the run records, for the first route and for each grid since.
 
 DFT
 ---
@@ -718,7 +837,7 @@ interface document and this one, and has these runs:
    * - workload
      - sustained uniform traffic over many queues with grants through the link; prints ``FIGURE throughput_pct`` and ends with every descriptor delivered
    * - one_class
-     - one class only, at 90% of peak, and 1,024 queues on one state bank at no less than half of peak
+     - one class only, at 90% of peak, and 1,024 queues on one state bank at no less than half of peak; prints ``FIGURE one_bank_throughput_pct``
    * - latency
      - single descriptors to empty queues with credit; prints ``FIGURE latency_cycles``
    * - lanes
@@ -728,26 +847,111 @@ interface document and this one, and has these runs:
    * - reset_alone
      - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
    * - reset_min
-     - every reset at its minimum length, alone and together, from a random start and at each cycle of a pointer crossing
+     - every reset at its minimum length, alone and together, from a random start and at each cycle of a pointer crossing (run with ``+verilator+rand+reset+2``)
    * - hazards
      - same-queue operations at offsets 0 to 4 around a dequeue and its charge, a read answer in the cycle of a charge's request, and saturating grants around a charge
    * - limits_fill
      - ``creq_ready`` held low, all descriptors in use
    * - limits_link
      - full ready FIFO, grant bursts at link rate to one bank, a lost grant and its retry, balance saturation, and deferred listings counted against the queues left unlisted
+   * - cache_fill
+     - one-bank traffic beside a grant burst at link rate to 160 other queues of bank 0, which takes the cache to its mark; then grants cycling at link rate over 15 queues of bank 0 (one fewer than the mark) with none dropped, and over 17 queues with drops that LINK_DROPS counts exactly
+
+In the sign-off run of the bench (``signoff run ... --only
+lock,design,bench,coverage,mutants``, on the RTL with 17 cache entries and one
+spare) the workload gave 95.02% of peak and one_class 63.97% of peak for 1,024
+queues on one state bank. One-bank traffic stays above the half of peak that
+Rates gives, because a DEQ often finds its queue still cached from the ENQ
+that listed it, so fewer than one operation in two allocates. The bench holds
+it to no less than 50%. The ring in cache_fill tests the high-water mark
+itself: 15 cached queues must never cost a slot, and 17 must. With the
+earlier 20 entries and mark of 16, a mutant that kept one cache entry from ever retiring
+dropped 16 grants of a ring of 15 queues, against none without it, but moved
+one_class only from 63.97% to 63.93% of peak, so a rate bound cannot catch
+such a fault.
+
+The sign-off bench may not reach inside the design, so the cache occupancy is
+watched by a probe that only ``make bench-cache`` binds into
+``iqm_state_pipe``. It fails a run in which an allocation finds every entry
+valid, prints ``FIGURE cache_peak_entries`` with the entries that were ever
+allocated, and fails cache_fill unless every entry was allocated. In
+``make bench-cache`` on the RTL with 17 entries and one spare, workload,
+one_class, reset_alone, reset_min, limits_link and cache_fill reached 16 valid
+entries and allocated all 17, and no run allocated into a full cache. With the
+earlier 20 entries and mark of 16, no run went past 16 valid entries, and
+cache_fill failed because entries 17 to 19 were never allocated.
+``make bench-cache-bad`` builds a copy of ``iqm_state_pipe`` whose mark is
+``CACHE_ENTRIES``, and it passes only if the probe fails cache_fill with
+"cache allocation with all 17 entries valid". In that run the bench's own
+checks failed as well, on a queue whose grant of 100,000 bytes was lost.
+
+Two checks are too slow for the sign-off bench, whose runs mutants and gate
+simulation repeat many times:
+
+- ``make bench-relist`` runs relist_peak. It leaves eligible queues unlisted
+  behind a full ready FIFO and then runs traffic to 128 other queues at full
+  peak. Each unlisted queue must be served within one scan pass at one slot
+  in 64 (524,288 cycles) plus 1,024 cycles behind a full ready FIFO, and the
+  run prints ``FIGURE relist_wait_cycles``. The traffic uses few queues
+  because the scan waits while the ready FIFO is full, which the ports do not
+  show. On the RTL with one spare cache entry, 88 of 600 queues were left
+  unlisted, the traffic ran at 96.20% of peak, and the longest wait was
+  515,322 cycles against the bound of 525,312. The run takes about 53 s.
+- ``make bench-gates`` runs smoke and latency on the final netlist
+  (``GATE_NETLIST``, by default ``build/flow/12_final.v``) from three random
+  starts (``+verilator+rand+reset+2``), with the kit's cell models renamed
+  for LVT and SLVT. The kit's scan flop model is built from table primitives
+  that Verilator cannot read, so ``tb/models/asap7_scan_flop.v`` stands in
+  for it. Cells have no delays. On an earlier routed netlist, built before
+  the change of the high-water mark, all six runs passed, in 1.2 to 2.4 s
+  each after a build of about 100 s.
+
+Reset cases
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - How it is covered
+   * - Each reset alone
+     - reset_alone
+     - Each lane reset alone (25 to 40 ns), then the core reset alone (40 ns). After a lane reset the link must return within 2.1 metaframes, the grants sent during it must be lost, and every queue must keep its state and descriptors. After the core reset every queue starts empty.
+   * - In mid-traffic
+     - reset_alone, reset_min
+     - Traffic at 60% (reset_alone) or 50% (reset_min) of peak runs through every reset, with ``deq_ready`` and ``creq_ready`` taken at random. Every descriptor accepted must leave in order, unless a core reset cleared it.
+   * - Access in the first cycle after the reset ends
+     - reset_alone, reset_min
+     - ``enq_valid`` and ``deq_ready`` are held high over the last two core cycles of each lane reset and the four after it, and an enqueue must be taken then. After a core reset the enqueue waits from the first cycle and must be taken 2,048 to 2,064 cycles after release. Grants sent from the first cycle on must be dropped and counted in INIT_DROPS. ``enq_ready``, ``deq_valid`` and ``creq_valid`` are checked low in every cycle of core reset and initialization.
+   * - Minimum length alone
+     - reset_min
+     - The core reset at 10 ns four times, and each lane reset at 10 ns.
+   * - Minimum length together
+     - reset_min
+     - All five resets at 10 ns, released together and then one core cycle apart. The link must return within 5.1 metaframes.
+   * - From a random start state
+     - reset_min
+     - reset_min runs with ``+verilator+rand+reset+2``, so that the RTL's flops and memories start from random values, and its bring-up holds all five resets for exactly 10 ns after the last lane clock starts. The other runs start the RTL from zeros. Gate simulation in sign-off repeats every run from three random starts and from all ones, and ``make bench-gates`` runs smoke and latency from random starts. The bench judges no output before the core reset has acted.
+   * - In each cycle of a transfer between clocks
+     - reset_min
+     - The core reset is asserted and released at 0, 1, 2 and 3 core cycles after a lane 0 clock edge, while the lane's write pointer moves on nearly every lane cycle, so both edges fall in each cycle of the two-flop crossing. The lane resets start at successive quarter core cycles.
 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 1a4248a, and the files under
-``rtl/`` have not changed since. From here on an RTL change needs a reason
-from a report, a review or a failing test, and the commit that makes it
-names that reason. Synthesis maps register arrays to flip-flops word by word
-right after reading, so that every register keeps its RTL name.
+The RTL was frozen as it stood at commit 1a4248a. From there on an RTL change
+needs a reason from a report, a review or a failing test, and the commit that
+makes it names that reason. Synthesis maps register arrays to flip-flops word
+by word right after reading, so that every register keeps its RTL name.
 
-Known weakness: the cache holds 20 entries, but the high-water mark stops
-allocation at 16 valid entries. No bench run had more than 16 valid, and
-entries 17 to 19 were never allocated, so they serve no function at this
-size. The size was chosen in trial synthesis as the one
-nearest the planned cell count. Any change of the size is an RTL change under
-the rule above.
+The high-water mark was moved from ``CACHE_ENTRIES - 4`` to the one spare
+entry derived under Cache and bypass, because with four spare entries the
+last three of the 20 entries were never allocated. The tag compare at I was
+moved ahead of the arbiter's grant, one compare per candidate, because the
+first route missed setup at SS by 32.9 ps on paths from the arbiter through
+the tag match into ``update_from_bank`` and the state bank addresses. The
+extra compares then put 20 entries at 52,850 cells, so the cache went down to
+the 17 entries that a new trial synthesis puts nearest to 50,000 cells. With
+one spare entry 17 entries serve exactly as the 17 that the old mark of 16
+left in use.

@@ -1,12 +1,13 @@
 // State pipeline: issue arbiter, queue-state cache, state and pointer banks,
 // charge pipeline, scan and initialization.
-// One operation issues a cycle at I, where the banks of its queue are read and
-// its id is matched against the cache tags and the queue in U. At U we take the
-// newest copy of its entries (the previous U result, the matched cache entry or
-// the bank rows), update it and write it into the cache. A DEQ reads its head
-// descriptor at U and is charged at C, two cycles later, merged with the U
-// operation when both work on one queue. A dirty entry retires to its bank in
-// a cycle when no operation that could issue needs that bank.
+// At I every operation that could issue has its queue id matched against the
+// cache tags and the queue in U, and the arbiter's grant picks one of them,
+// whose banks are read. At U we take the newest copy of its entries (the
+// previous U result, the matched cache entry or the bank rows), update it and
+// write it into the cache. A DEQ reads its head descriptor at U and is charged
+// at C, two cycles later, merged with the U operation when both work on one
+// queue. A dirty entry retires to its bank in a cycle when no operation that
+// could issue needs that bank.
 module iqm_state_pipe #(
   parameter int CACHE_ENTRIES = 16
 ) (
@@ -90,7 +91,8 @@ module iqm_state_pipe #(
 );
 
   localparam int ENTRIES = CACHE_ENTRIES;
-  localparam int HIGH_WATER = CACHE_ENTRIES - 4;
+  localparam int SPARE_ENTRIES = 1;
+  localparam int HIGH_WATER = CACHE_ENTRIES - SPARE_ENTRIES;
   localparam int COUNT_BITS = $clog2(CACHE_ENTRIES + 1);
   localparam logic [11:0] QUEUE_SELECT_ADDRESS = 12'h020;
   localparam logic [5:0] SCAN_PHASE = 6'd63;
@@ -99,6 +101,7 @@ module iqm_state_pipe #(
   logic                entry_valid [ENTRIES];
   logic                entry_pinned [ENTRIES];
   logic [12:0]         entry_tag [ENTRIES];
+  logic [3:0]          entry_bank [ENTRIES];
   logic [38:0]         entry_state [ENTRIES];
   logic [37:0]         entry_pointer [ENTRIES];
   logic [ENTRIES-1:0]  entry_older [ENTRIES];
@@ -188,9 +191,6 @@ module iqm_state_pipe #(
   logic        link_flow;
   logic        link_config;
   logic [12:0] config_queue;
-  logic [12:0] issue_queue;
-  logic [1:0]  issue_bank;
-  logic [10:0] issue_row;
 
   assign link_grant = link_op_type == 3'd1;
   assign link_flow = link_op_type == 3'd2;
@@ -207,37 +207,97 @@ module iqm_state_pipe #(
 
   assign config_queue = update_selects_queue ? update_data[12:0] : queue_select;
 
+  // Issue candidates
+  localparam int CANDIDATES = 5;
+  localparam int CANDIDATE_ENQUEUE = 0;
+  localparam int CANDIDATE_DEQUEUE = 1;
+  localparam int CANDIDATE_LINK = 2;
+  localparam int CANDIDATE_CONFIG = 3;
+  localparam int CANDIDATE_SCAN = 4;
+
+  logic [12:0] candidate_queue [CANDIDATES];
+  logic [3:0]  candidate_bank [CANDIDATES];
+  logic [10:0] candidate_row [CANDIDATES];
+
+  assign candidate_queue[CANDIDATE_ENQUEUE] = enq_op_queue;
+  assign candidate_queue[CANDIDATE_DEQUEUE] = head_queue;
+  assign candidate_queue[CANDIDATE_LINK] = link_op_queue;
+  assign candidate_queue[CANDIDATE_CONFIG] = config_queue;
+  assign candidate_queue[CANDIDATE_SCAN] = scan_queue;
+
   always_comb begin
-    issue_queue = scan_queue;
-    if (issue_enqueue) begin
-      issue_queue = enq_op_queue;
-    end else if (issue_dequeue) begin
-      issue_queue = head_queue;
-    end else if (issue_link && link_config) begin
-      issue_queue = config_queue;
-    end else if (issue_link) begin
-      issue_queue = link_op_queue;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_bank[c] = 4'd1 << (candidate_queue[c][4:3] ^ candidate_queue[c][1:0]);
+      candidate_row[c] = {candidate_queue[c][12:5], candidate_queue[c][2:0]};
     end
   end
 
-  assign issue_bank = issue_queue[4:3] ^ issue_queue[1:0];
-  assign issue_row = {issue_queue[12:5], issue_queue[2:0]};
-
-  // Tag compare and the forward from U
+  // Tag compare and the forward from U, for every candidate
+  // Each candidate is compared before the arbiter decides, and the grant only
+  // picks a result, to keep the tag compare off the path from the arbiter.
   logic [12:0]        update_queue;
   logic [ENTRIES-1:0] update_entry;
-  logic [ENTRIES-1:0] tag_match;
-  logic               same_as_update;
   logic               read_valid;
   logic [12:0]        read_queue;
+  logic [ENTRIES-1:0] candidate_hit [CANDIDATES];
+  logic               candidate_same [CANDIDATES];
+  logic               candidate_miss [CANDIDATES];
+  logic               candidate_merged [CANDIDATES];
+  logic [ENTRIES-1:0] candidate_select [CANDIDATES];
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      tag_match[e] = entry_valid[e] && entry_tag[e] == issue_queue;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        candidate_hit[c][e] = entry_valid[e] && entry_tag[e] == candidate_queue[c];
+      end
+      candidate_same[c] = update_valid && update_queue == candidate_queue[c];
+      candidate_miss[c] = !candidate_same[c] && !(|candidate_hit[c]);
+      candidate_merged[c] = read_valid && read_queue == candidate_queue[c];
+      candidate_select[c] = candidate_same[c] ? update_entry : candidate_hit[c];
     end
   end
 
-  assign same_as_update = update_valid && update_queue == issue_queue;
+  // Grant
+  // In a slot with no issue, pick takes the scan candidate, whose results the
+  // U registers then load and U ignores. Bank reads and cache selects use
+  // grant, which is empty then.
+  logic [CANDIDATES-1:0] grant;
+  logic [CANDIDATES-1:0] pick;
+
+  assign grant[CANDIDATE_ENQUEUE] = issue_enqueue;
+  assign grant[CANDIDATE_DEQUEUE] = issue_dequeue;
+  assign grant[CANDIDATE_LINK] = issue_link && !link_config;
+  assign grant[CANDIDATE_CONFIG] = issue_link && link_config;
+  assign grant[CANDIDATE_SCAN] = issue_scan;
+
+  always_comb begin
+    pick = grant;
+    pick[CANDIDATE_SCAN] = !issue_enqueue && !issue_dequeue && !issue_link;
+  end
+
+  logic [12:0]        issue_queue;
+  logic [ENTRIES-1:0] issue_select;
+  logic               same_as_update;
+  logic               tag_hit;
+  logic [3:0]         issue_from_bank;
+  logic               issue_merged;
+
+  always_comb begin
+    issue_queue = 13'd0;
+    issue_select = '0;
+    same_as_update = 1'b0;
+    tag_hit = 1'b0;
+    issue_from_bank = 4'd0;
+    issue_merged = 1'b0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      issue_queue = issue_queue | ({13{pick[c]}} & candidate_queue[c]);
+      issue_select = issue_select | ({ENTRIES{grant[c]}} & candidate_select[c]);
+      same_as_update = same_as_update || (pick[c] && candidate_same[c]);
+      tag_hit = tag_hit || (pick[c] && (|candidate_hit[c]));
+      issue_from_bank = issue_from_bank | ({4{grant[c] && candidate_miss[c]}} & candidate_bank[c]);
+      issue_merged = issue_merged || (grant[c] && candidate_merged[c]);
+    end
+  end
 
   // I to U
   logic               update_enqueue;
@@ -286,18 +346,16 @@ module iqm_state_pipe #(
       update_config_write <= link_op_type == 3'd3;
       update_selects_queue <= issue_link && link_op_type == 3'd3 && link_op_address == QUEUE_SELECT_ADDRESS;
       update_bypass <= same_as_update;
-      update_cached <= same_as_update || (|tag_match);
-      update_from_cache <= !same_as_update && (|tag_match);
-      for (int b = 0; b < 4; b++) begin
-        update_from_bank[b] <= issue && !same_as_update && !(|tag_match) && issue_bank == 2'(b);
-      end
-      update_merged <= issue && read_valid && read_queue == issue_queue;
+      update_cached <= same_as_update || tag_hit;
+      update_from_cache <= !same_as_update && tag_hit;
+      update_from_bank <= issue_from_bank;
+      update_merged <= issue_merged;
     end
   end
 
   always_ff @(posedge core_clk) begin
     update_queue <= issue_queue;
-    update_select <= issue ? (same_as_update ? update_entry : tag_match) : '0;
+    update_select <= issue_select;
     update_slot <= enq_op_slot;
     update_upper <= enq_op_upper;
     update_credit <= link_op_credit;
@@ -315,26 +373,27 @@ module iqm_state_pipe #(
   logic [38:0] state_write_data [4];
   logic [38:0] pointer_write_data [4];
 
-  logic               retire_any;
-  logic [1:0]         retire_bank;
+  logic [3:0]         retire_bank;
   logic [10:0]        retire_row;
   logic [38:0]        retire_state;
   logic [37:0]        retire_pointer;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic read_here;
-      logic retire_here;
-      read_here = issue && issue_bank == 2'(b);
-      retire_here = retire_any && retire_bank == 2'(b);
-      bank_enable[b] = init_active || read_here || retire_here;
+      logic        read_here;
+      logic [10:0] read_row;
+      read_here = 1'b0;
+      read_row = 11'd0;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        read_here = read_here || (grant[c] && candidate_bank[c][b]);
+        read_row = read_row | ({11{grant[c] && candidate_bank[c][b]}} & candidate_row[c]);
+      end
+      bank_enable[b] = init_active || read_here || retire_bank[b];
       bank_write[b] = init_active || !read_here;
       if (init_active) begin
         bank_address[b] = init_row;
-      end else if (read_here) begin
-        bank_address[b] = issue_row;
       end else begin
-        bank_address[b] = retire_row;
+        bank_address[b] = read_row | ({11{!read_here}} & retire_row);
       end
       state_write_data[b] = init_active ? 39'd0 : retire_state;
       pointer_write_data[b] = init_active ? 39'd0 : {1'b0, retire_pointer};
@@ -581,42 +640,36 @@ module iqm_state_pipe #(
   // empty when the arbiter certainly leaves the slot empty. Keeping the issue
   // decision out of the retire select keeps it off the bank write path.
   logic       issue_blocked;
-  logic [1:0] link_bank;
+  logic [3:0] link_bank;
   logic [3:0] busy_bank;
 
   assign issue_blocked = !init_done || high_water || creq_hold;
-  assign link_bank = link_config ? config_queue[4:3] ^ config_queue[1:0] : link_op_queue[4:3] ^ link_op_queue[1:0];
+  assign link_bank = link_config ? candidate_bank[CANDIDATE_CONFIG] : candidate_bank[CANDIDATE_LINK];
 
   // The mask follows the arbiter's priority. Only ENQ's own valid is late,
   // so an even cycle masks the ENQ candidate and the one operation that
   // would take the slot without it.
-  logic       dequeue_ready;
-  logic [1:0] enqueue_bank;
-  logic [1:0] dequeue_bank;
-  logic [1:0] scan_bank;
+  logic dequeue_ready;
 
   assign dequeue_ready = head_valid && deq_room && (!even_cycle || scan_before);
-  assign enqueue_bank = enq_op_queue[4:3] ^ enq_op_queue[1:0];
-  assign dequeue_bank = head_queue[4:3] ^ head_queue[1:0];
-  assign scan_bank = scan_queue[4:3] ^ scan_queue[1:0];
 
   always_comb begin
     busy_bank = 4'd0;
     if (!issue_blocked) begin
       if (link_op_urgent && link_op_valid) begin
-        busy_bank[link_bank] = 1'b1;
+        busy_bank = link_bank;
       end else if (phase == SCAN_PHASE && room) begin
-        busy_bank[scan_bank] = 1'b1;
+        busy_bank = candidate_bank[CANDIDATE_SCAN];
       end else begin
         if (even_cycle) begin
-          busy_bank[enqueue_bank] = 1'b1;
+          busy_bank = candidate_bank[CANDIDATE_ENQUEUE];
         end
         if (dequeue_ready) begin
-          busy_bank[dequeue_bank] = 1'b1;
+          busy_bank = busy_bank | candidate_bank[CANDIDATE_DEQUEUE];
         end else if (link_op_valid) begin
-          busy_bank[link_bank] = 1'b1;
+          busy_bank = busy_bank | link_bank;
         end else if (room) begin
-          busy_bank[scan_bank] = 1'b1;
+          busy_bank = busy_bank | candidate_bank[CANDIDATE_SCAN];
         end
       end
     end
@@ -629,7 +682,7 @@ module iqm_state_pipe #(
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       allowed[e] = entry_valid[e] && !entry_pinned[e] && !update_select[e]
-                   && !busy_bank[entry_tag[e][4:3] ^ entry_tag[e][1:0]];
+                   && !(|(entry_bank[e] & busy_bank));
     end
     for (int e = 0; e < ENTRIES; e++) begin
       retire[e] = allowed[e] && !(|(allowed & entry_older[e]));
@@ -639,15 +692,15 @@ module iqm_state_pipe #(
   always_comb begin
     logic [12:0] retire_tag;
     retire_tag = 13'd0;
+    retire_bank = 4'd0;
     retire_state = 39'd0;
     retire_pointer = 38'd0;
     for (int e = 0; e < ENTRIES; e++) begin
       retire_tag = retire_tag | ({13{retire[e]}} & entry_tag[e]);
+      retire_bank = retire_bank | ({4{retire[e]}} & entry_bank[e]);
       retire_state = retire_state | ({39{retire[e]}} & entry_state[e]);
       retire_pointer = retire_pointer | ({38{retire[e]}} & entry_pointer[e]);
     end
-    retire_any = |retire;
-    retire_bank = retire_tag[4:3] ^ retire_tag[1:0];
     retire_row = {retire_tag[12:5], retire_tag[2:0]};
   end
 
@@ -655,8 +708,10 @@ module iqm_state_pipe #(
   logic [ENTRIES-1:0] update_write;
   logic [ENTRIES-1:0] charge_write;
   logic               allocate;
+  logic [3:0]         update_bank;
 
   assign allocate = update_miss;
+  assign update_bank = 4'd1 << (update_queue[4:3] ^ update_queue[1:0]);
   assign update_write = update_valid ? update_entry : '0;
   assign charge_write = charge_alone ? charge_entry : '0;
 
@@ -664,6 +719,7 @@ module iqm_state_pipe #(
     for (int e = 0; e < ENTRIES; e++) begin
       if (update_write[e]) begin
         entry_tag[e] <= update_queue;
+        entry_bank[e] <= update_bank;
         entry_state[e] <= update_state_new;
         entry_pointer[e] <= update_pointer_new;
       end else if (charge_write[e]) begin
@@ -704,7 +760,7 @@ module iqm_state_pipe #(
   // High-water mark
   logic [COUNT_BITS-1:0] valid_count_next;
 
-  assign valid_count_next = valid_count + COUNT_BITS'(allocate) - COUNT_BITS'(retire_any);
+  assign valid_count_next = valid_count + COUNT_BITS'(allocate) - COUNT_BITS'(|retire);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin

@@ -1,7 +1,7 @@
 // Sedge-IQM ingress virtual-output-queue manager, top level
 module sedge_iqm #(
   // 20 entries bring the block nearest its planned 50,000 cells
-  parameter int CACHE_ENTRIES = 20
+  parameter int CACHE_ENTRIES = 17
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -37,3 +37,28 @@ fixes, counted 47,236 cells. 20 entries come nearest to the planned 50,000
 cells and are the default from commit d54f01a. Each entry costs about 850
 cells, most of them in the 39-bit state and pointer copies and their source
 multiplexers.
+
+Second trial, after the parallel compare
+----------------------------------------
+
+The tag compare ahead of the grant (specification, "Cache and bypass") adds
+five compares for each entry, so the size was tried again on the RTL with it
+and with one spare entry, by ``make synth`` with a copy of the RTL whose top
+parameter ``CACHE_ENTRIES`` was edited, 2 threads each (8 threads for 20).
+Each entry now costs about 880 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CACHE_ENTRIES
+     - Cells
+   * - 16
+     - 49,351
+   * - 17
+     - 50,010
+   * - 18
+     - 51,149
+   * - 20
+     - 52,850
+
+17 entries come nearest to 50,000 and are the default from this change.

@@ -73,6 +73,8 @@ module sedge_iqm_tb;
   localparam int LATENCY_LIMIT = 10;
   localparam int OUTPUT_BUFFER = 4;
   localparam int READY_FIFO_IDS = 512;
+  localparam int CACHE_ENTRIES = 17;
+  localparam int CACHE_HIGH_WATER = CACHE_ENTRIES - 1;
   localparam int LINK_FIFO = 16;
   localparam int MAX_ERRORS = 20;
 
@@ -1459,12 +1461,18 @@ module sedge_iqm_tb;
                    lane_skew_words[0], lane_skew_words[1], lane_skew_words[2], lane_skew_words[3]));
   endtask
 
-  task automatic bring_up();
+  // The resets are held for the given length after the last lane clock starts
+  task automatic bring_up(input real length_ns = 20.0);
     longint up_cycle;
+    real latest_phase_ns;
     core_rst_n = 1'b0;
-    for (int lane = 0; lane < 4; lane++)
+    latest_phase_ns = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
       rx_rst_n[lane] = 1'b0;
-    #20.0;
+      if (lane_phase_ns[lane] > latest_phase_ns)
+        latest_phase_ns = lane_phase_ns[lane];
+    end
+    #(latest_phase_ns + length_ns);
     for (int lane = 0; lane < 4; lane++)
       rx_rst_n[lane] = 1'b1;
     #0.3;
@@ -1772,17 +1780,14 @@ module sedge_iqm_tb;
     check_counters("end of run");
   endtask
 
-  // Every queue on one state bank
-  task automatic run_one_bank();
-    int queues [$];
+  // Traffic at full peak to the bank-0 queues of a random draw of unused
+  // queues, each granted credit for the whole run
+  task automatic start_one_bank(input int drawn, input int count, output int queues [$]);
     int all [$];
-    int sample [$];
-    longint start_count;
-    longint start_cycle;
-    real throughput;
-    pick_queues(4600, -1, all);
+    pick_queues(drawn, -1, all);
+    queues = {};
     foreach (all[index])
-      if (queue_bank(13'(all[index])) == 0 && queues.size() < 1024)
+      if (queue_bank(13'(all[index])) == 0 && queues.size() < count)
         queues.push_back(all[index]);
     foreach (queues[index]) begin
       send_grant(queues[index], 100000);
@@ -1791,11 +1796,22 @@ module sedge_iqm_tb;
     settle();
     start_traffic(queues, 100);
     wait_cycles(1000);
+  endtask
+
+  // Every queue on one state bank
+  task automatic run_one_bank();
+    int queues [$];
+    int sample [$];
+    longint start_count;
+    longint start_cycle;
+    real throughput;
+    start_one_bank(4600, 1024, queues);
     start_count = dequeued;
     start_cycle = cycle;
     wait_cycles(6000);
     throughput = 100.0 * real'(dequeued - start_count) / (real'(cycle - start_cycle) / 2.0);
     note($sformatf("%0d queues on one bank: %0.2f%% of peak", queues.size(), throughput));
+    $display("FIGURE one_bank_throughput_pct %0.2f", throughput);
     if (throughput < 50.0)
       fail($sformatf("one-bank throughput %0.2f%% is below half of peak", throughput));
     drain(20000);
@@ -1804,6 +1820,131 @@ module sedge_iqm_tb;
       sample.push_back(queues[index]);
     check_queues(sample, 3, "after one-bank traffic");
     check_counters("after one-bank traffic");
+  endtask
+
+  // Queue state at the end of a run: the first of the traffic queues and
+  // every queue of the directed step
+  task automatic check_end(input int queues [$], input int count, input int directed [$], input int spacing);
+    int sample [$];
+    for (int index = 0; index < count && index < queues.size(); index++)
+      sample.push_back(queues[index]);
+    sample = {sample, directed};
+    check_queues(sample, spacing, "end of run");
+    check_counters("end of run");
+  endtask
+
+  // One-bank traffic beside a grant burst to other queues of the same bank.
+  // The burst keeps the link-operation FIFO above its watermark, so that
+  // every slot masks bank 0 and entries retire only in the slots that the
+  // high-water mark leaves empty.
+  task automatic run_cache_fill();
+    int queues [$];
+    int burst [$];
+    int drops;
+    configure_lanes(1'b0);
+    start_clocks();
+    bring_up();
+    start_one_bank(2400, 256, queues);
+    send_burst(160, burst);
+    wait_cycles(1000);
+    drain(20000);
+    settle();
+    check_burst(burst, drops);
+
+    // One queue fewer than the mark fits, one more does not
+    ring_burst(CACHE_HIGH_WATER - 1, 30, drops);
+    if (drops != 0)
+      fail($sformatf("%0d grants dropped while cycling over %0d queues of one bank, which fit in the cache",
+                     drops, CACHE_HIGH_WATER - 1));
+    ring_burst(CACHE_HIGH_WATER + 1, 30, drops);
+    if (drops == 0)
+      fail($sformatf("no grant dropped while cycling over %0d queues of one bank, past the high-water mark",
+                     CACHE_HIGH_WATER + 1));
+    check_end(queues, 96, burst, 3);
+  endtask
+
+  // More eligible queues than the ready FIFO holds, one descriptor each, with
+  // deq_ready held low
+  task automatic fill_ready_fifo(input int count, output int queues [$]);
+    pick_queues(count, -1, queues);
+    foreach (queues[index]) begin
+      send_grant(queues[index], 100000);
+      send_idle(1);
+    end
+    settle();
+    deq_ready_percent = 0;
+    foreach (queues[index])
+      enqueue(queues[index], random_range(64, 1518));
+    wait_enqueued();
+    wait_cycles(200);
+  endtask
+
+  // Listings deferred at a full ready FIFO must be found by the scan while
+  // traffic runs at full peak, where the scan has one slot in 64. The wait
+  // of each unlisted queue runs from deq_ready rising to its descriptor out.
+  // The scan bound counts only cycles in which the ready FIFO has room, which
+  // the ports do not show, so the traffic uses 128 queues, too few to fill it.
+  task automatic run_relist_peak();
+    int queues [$];
+    int unlisted [$];
+    int others [$];
+    longint start;
+    longint start_count;
+    longint served [$];
+    longint waited;
+    longint longest;
+    longint bound;
+    int left;
+    configure_lanes(1'b0);
+    start_clocks();
+    bring_up();
+    fill_ready_fifo(600, queues);
+    read_queues(queues, 0);
+    // A queue whose descriptor already waits in the output buffer is empty
+    // inside the block, and is neither listed nor deferred
+    foreach (queues[index])
+      if (!queue_state_read[queues[index]][16] && queue_state_read[queues[index]][13:0] != 0)
+        unlisted.push_back(queues[index]);
+    note($sformatf("%0d of 600 eligible queues unlisted with the ready FIFO full", unlisted.size()));
+    if (unlisted.size() == 0)
+      fail("no queue was left unlisted");
+    expect_counter(CNT_LISTING_DEFERRED, unlisted.size(), 65535);
+
+    // One pass of 8,192 visits at one slot in 64, and then the wait behind
+    // a full ready FIFO
+    bound = 64 * SCAN_PASS + 2 * READY_FIFO_IDS;
+    pick_queues(128, -1, others);
+    deq_ready_percent = 100;
+    start_traffic(others, 100);
+    start = cycle;
+    start_count = dequeued;
+    foreach (unlisted[index])
+      served.push_back(-1);
+    left = unlisted.size();
+    while (left > 0 && cycle - start < bound + 20000) begin
+      @(posedge core_clk);
+      foreach (unlisted[index])
+        if (served[index] < 0 && queue_count[unlisted[index]] == 0) begin
+          served[index] = cycle - start;
+          left--;
+        end
+    end
+    longest = 0;
+    foreach (served[index]) begin
+      waited = served[index] < 0 ? cycle - start : served[index];
+      if (waited > longest)
+        longest = waited;
+    end
+    if (left > 0)
+      fail($sformatf("%0d unlisted queues not served within %0d cycles", left, bound + 20000));
+    $display("FIGURE relist_wait_cycles %0d", longest);
+    note($sformatf("longest wait of an unlisted queue %0d cycles, bound %0d, throughput meanwhile %0.2f%%",
+                   longest, bound, 100.0 * real'(dequeued - start_count) / (real'(cycle - start) / 2.0)));
+    if (longest > bound)
+      fail($sformatf("an unlisted queue waited %0d cycles, more than one scan pass at full peak", longest));
+    drain(20000);
+    settle();
+    check_end(others, 128, unlisted, 0);
   endtask
 
   task automatic run_latency();
@@ -2195,7 +2336,7 @@ module sedge_iqm_tb;
     longint up_cycle;
     configure_lanes(1'b0);
     start_clocks();
-    bring_up();
+    bring_up(10.0);
     pick_queues(64, -1, queues);
     creq_ready_percent = 95;
     deq_ready_percent = 95;
@@ -2798,6 +2939,82 @@ module sedge_iqm_tb;
     sched_auto = 1'b1;
   endtask
 
+  // Grants at link rate to queues of bank 0 that no other step uses. A grant
+  // that the link-operation FIFO dropped leaves its queue at zero, and
+  // LINK_DROPS must count exactly those.
+  task automatic send_burst(input int count, output int burst [$]);
+    int all [$];
+    send_write(REG_COUNTERS + 12'(CNT_LINK_DROPS), 32'h0);
+    settle();
+    pick_queues(16 * count, -1, all);
+    burst = {};
+    foreach (all[index])
+      if (queue_bank(13'(all[index])) == 0 && burst.size() < count)
+        burst.push_back(all[index]);
+    foreach (burst[index])
+      send_probe(burst[index], 100 + index, PROBE_APPLIED);
+    settle();
+  endtask
+
+  // Grants cycling at link rate over a ring of bank-0 queues. While every
+  // queue of the ring stays cached, no slot is lost to the high-water mark
+  // and the link-operation FIFO drains faster than cells arrive. A ring that
+  // reaches the mark misses on every grant, so the FIFO fills and drops.
+  task automatic ring_burst(input int width, input int rounds, output int drops);
+    int all [$];
+    int ring_queues [$];
+    longint applied;
+    logic [31:0] value;
+    send_write(REG_COUNTERS + 12'(CNT_LINK_DROPS), 32'h0);
+    settle();
+    pick_queues(16 * width + 64, -1, all);
+    foreach (all[index])
+      if (queue_bank(13'(all[index])) == 0 && ring_queues.size() < width)
+        ring_queues.push_back(all[index]);
+    for (int round = 0; round < rounds; round++)
+      foreach (ring_queues[index])
+        send_probe(ring_queues[index], 1, PROBE_APPLIED);
+    settle();
+    read_register(REG_COUNTERS + 12'(CNT_LINK_DROPS), value);
+    drops = int'(value);
+    expect_counter(CNT_LINK_DROPS, drops, drops);
+
+    // Which grants were dropped is not known, only how many
+    read_queues(ring_queues, 2);
+    applied = 0;
+    foreach (ring_queues[index]) begin
+      applied += longint'(signed'(queue_balance_read[ring_queues[index]]));
+      probe_sent[ring_queues[index]] = longint'(signed'(queue_balance_read[ring_queues[index]]));
+    end
+    note($sformatf("grants cycling over %0d queues of one bank: %0d of %0d dropped", width, drops, width * rounds));
+    if (applied != longint'(width * rounds - drops))
+      fail($sformatf("grants cycling over %0d queues: %0d applied and %0d counted as dropped, of %0d",
+                     width, applied, drops, width * rounds));
+  endtask
+
+  // Reads the burst's queues back, with no traffic on their bank, so that
+  // the read cells themselves are not dropped
+  task automatic check_burst(input int burst [$], output int drops);
+    int zeros;
+    logic [31:0] value;
+    read_queues(burst, 2);
+    zeros = 0;
+    foreach (burst[index]) begin
+      if (queue_balance_read[burst[index]] == 0) begin
+        zeros++;
+        probe_expect[burst[index]] = PROBE_DROPPED;
+      end else if (queue_balance_read[burst[index]] != 32'(100 + index))
+        fail($sformatf("bank-0 queue %0d reads %0d after one grant of %0d",
+                       burst[index], queue_balance_read[burst[index]], 100 + index));
+    end
+    read_register(REG_COUNTERS + 12'(CNT_LINK_DROPS), value);
+    drops = int'(value);
+    note($sformatf("grant burst of %0d to one bank: %0d dropped and counted, %0d lost", burst.size(), drops, zeros));
+    if (drops != zeros)
+      fail($sformatf("LINK_DROPS reads %0d but %0d grants were lost", drops, zeros));
+    expect_counter(CNT_LINK_DROPS, zeros, zeros);
+  endtask
+
   // Full ready FIFO, grant burst to one bank, lost grant, saturation
   task automatic run_limits_link();
     int queues [$];
@@ -2807,7 +3024,6 @@ module sedge_iqm_tb;
     int others [$];
     int all [$];
     int drops;
-    int zeros;
     int deferred;
     int expected_drops;
     longint start;
@@ -2823,17 +3039,7 @@ module sedge_iqm_tb;
     enqueue(lost[0], 700);
 
     // More eligible queues than the ready FIFO holds, with deq_ready low
-    pick_queues(600, -1, queues);
-    foreach (queues[index]) begin
-      send_grant(queues[index], 100000);
-      send_idle(1);
-    end
-    settle();
-    deq_ready_percent = 0;
-    foreach (queues[index])
-      enqueue(queues[index], random_range(64, 1518));
-    wait_enqueued();
-    wait_cycles(200);
+    fill_ready_fifo(600, queues);
     read_register(REG_COUNTERS + 12'(CNT_LISTING_DEFERRED), value);
     deferred = int'(value);
     if (deferred < 600 - READY_FIFO_IDS - OUTPUT_BUFFER - 2 || deferred > 600 - READY_FIFO_IDS + 2)
@@ -2855,33 +3061,12 @@ module sedge_iqm_tb;
       wait_empty(others[index], 4000);
 
     // Grants at link rate, all to queues of bank 0
-    pick_queues(2000, -1, all);
-    foreach (all[index])
-      if (queue_bank(13'(all[index])) == 0 && burst.size() < 160)
-        burst.push_back(all[index]);
-    foreach (burst[index])
-      send_probe(burst[index], 100 + index, PROBE_APPLIED);
-    settle();
-    read_queues(burst, 2);
-    zeros = 0;
-    foreach (burst[index]) begin
-      if (queue_balance_read[burst[index]] == 0) begin
-        zeros++;
-        probe_expect[burst[index]] = PROBE_DROPPED;
-      end else if (queue_balance_read[burst[index]] != 32'(100 + index))
-        fail($sformatf("bank-0 queue %0d reads %0d after one grant of %0d",
-                       burst[index], queue_balance_read[burst[index]], 100 + index));
-    end
-    read_register(REG_COUNTERS + 12'(CNT_LINK_DROPS), value);
-    drops = int'(value);
+    send_burst(160, burst);
+    check_burst(burst, drops);
     expected_drops = (burst.size() - 18) / 2;
-    note($sformatf("grant burst of %0d to one bank: %0d dropped and counted, %0d lost", burst.size(), drops, zeros));
-    if (drops != zeros)
-      fail($sformatf("LINK_DROPS reads %0d but %0d grants were lost", drops, zeros));
     if (drops < expected_drops / 2 || drops > expected_drops * 3 / 2)
       fail($sformatf("%0d grants dropped from a burst of %0d to one bank, about %0d expected",
                      drops, burst.size(), expected_drops));
-    expect_counter(CNT_LINK_DROPS, zeros, zeros);
 
     // Saturation at both ends of the balance range
     pick_queues(2, -1, saturating);
@@ -2962,6 +3147,8 @@ module sedge_iqm_tb;
       "limits_fill": watchdog_ns = 80000.0;
       "limits_link": watchdog_ns = 160000.0;
       "lane_limits": watchdog_ns = 200000.0;
+      "cache_fill": watchdog_ns = 80000.0;
+      "relist_peak": watchdog_ns = 900000.0;
       default: ;
     endcase
     fork
@@ -2987,6 +3174,8 @@ module sedge_iqm_tb;
       "limits_fill": run_limits_fill();
       "limits_link": run_limits_link();
       "lane_limits": run_lane_limits();
+      "cache_fill": run_cache_fill();
+      "relist_peak": run_relist_peak();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

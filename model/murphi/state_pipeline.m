@@ -5,6 +5,7 @@ const
   BANKS: 2;
   SLOTS: 3;
   CACHE_ENTRIES: 3;
+  -- One spare entry, for the operation issued in the cycle that sets the mark
   HIGH_WATER: 2;
   FIFO_DEPTH: 1;
   BALANCE_MIN: -1;
@@ -89,6 +90,7 @@ var
   bank_row: array[queue_id] of queue_row;
   cache: array[entry_id] of cache_line;
   cache_fill: fill_t;
+  high_water: boolean;
   update: update_stage;
   charge_wait: charge_stage;
   charge: charge_stage;
@@ -712,6 +714,9 @@ begin
   update := issued;
   assert cache_fill = valid_entries() "cache fill count wrong";
 
+  -- Mark register, from the count after this cycle
+  high_water := cache_fill >= HIGH_WATER;
+
   for q: queue_id do
     if touched[q] then
       check_queue(q);
@@ -742,6 +747,7 @@ begin
     cache[e].valid := false;
   end;
   cache_fill := 0;
+  high_water := false;
   undefine update;
   update.valid := false;
   undefine charge_wait;
@@ -767,11 +773,11 @@ end;
 
 ruleset m: bank_mask do
   rule "idle cycle"
-    m = 0 | (cache_fill < HIGH_WATER & retire_candidate_outside(false, 0))
+    m = 0 | (!high_water & retire_candidate_outside(false, 0))
   ==>
   var op: operation;
   begin
-    cover "slot left empty at the high-water mark" cache_fill >= HIGH_WATER;
+    cover "slot left empty at the high-water mark" high_water;
     undefine op;
     cycle(false, op, m);
   end;
@@ -781,7 +787,7 @@ end;
 -- first one loses no behaviour.
 ruleset q: queue_id; l: length_t; wide: boolean do
   rule "enqueue"
-    cache_fill < HIGH_WATER & (!wide | retire_candidate_outside(true, bank_of(q)))
+    !high_water & (!wide | retire_candidate_outside(true, bank_of(q)))
     & exists s: slot_id do slot_free[s] end
   ==>
   var
@@ -805,7 +811,7 @@ end;
 
 ruleset wide: boolean do
   rule "dequeue"
-    cache_fill < HIGH_WATER & ready_count > 0
+    !high_water & ready_count > 0
     & (!wide | retire_candidate_outside(true, bank_of(ready[0])))
   ==>
   var op: operation;
@@ -819,7 +825,7 @@ end;
 
 ruleset q: queue_id; c: credit_t; wide: boolean do
   rule "grant"
-    cache_fill < HIGH_WATER & (!wide | retire_candidate_outside(true, bank_of(q)))
+    !high_water & (!wide | retire_candidate_outside(true, bank_of(q)))
     & request_pending[q]
     & (c = CREDIT_LOW | c = CREDIT_HIGH)
   ==>
@@ -836,7 +842,7 @@ end;
 -- A scan issues only while the ready FIFO has room.
 ruleset q: queue_id; k: op_kind; wide: boolean do
   rule "flow control or scan"
-    cache_fill < HIGH_WATER & (!wide | retire_candidate_outside(true, bank_of(q)))
+    !high_water & (!wide | retire_candidate_outside(true, bank_of(q)))
     & (k = PAUSE | k = RESUME | (k = SCAN & ready_count < FIFO_DEPTH))
   ==>
   var op: operation;
