@@ -37,11 +37,15 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
 # file is read, so the list is an override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Floorplan
+# Floorplan. The outline was sized for 53% starting utilization at an
+# aspect of 1.5 and is fixed since RTL freeze.
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_DIE_WIDTH = 422.820
+export FLOORPLAN_DIE_HEIGHT = 281.880
 export FLOORPLAN_DIE_MARGIN = 2.16
 export NORTH_STRIP_HEIGHT = 15
+export SOUTH_STRIP_HEIGHT = 4.32
 export MACRO_HALO = 1.0
 export TAP_DISTANCE = 25
 export PIN_ORDER_FILE = $(PROJECT_ROOT)/flow/pin_order.cfg
@@ -51,6 +55,7 @@ export POWER_BUMP_PITCH = 50
 
 # Placement
 export PLACE_DENSITY = 0.62
+export TIE_SEPARATION = 0.5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SCAN_CHAIN_MAX = 600
@@ -59,20 +64,33 @@ export SETUP_SLACK_MARGIN = 0
 # Clock tree and repair after it
 export MIN_CLOCK_ROUTING_LAYER = M5
 export HOLD_SLACK_MARGIN = 15
+export CTS_SETUP_MARGIN = 35
 export CLOCK_SPINE_STAGES = 3
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_TRIM_CELL = BUFx2_ASAP7_75t_SL
+# Leaves of at most 24 sinks within 50 um keep the clock-pin slew under the
+# sign-off limit of 60 ps at TT; 30 sinks within 60 um gave 63.5 ps.
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 50
+# Latest leaf mean that balancing may aim for at the slow corner, estimated
+# from placement with the 5% derate. The routed tree came out about 30 ps
+# faster than this estimate, so it stays clear of the 350 ps insertion limit.
+export CLOCK_INSERTION_TARGET = 370
+# Useful skew: u_dequeue.deq_room launches the worst paths of the tree stage
+# (-22 ps into the state and pointer banks) and has 140 ps of setup slack at
+# its own input, so it is clocked at least 35 ps early. That leaves the
+# domain's skew under its 80 ps limit.
+export CLOCK_EARLY_FLOPS = u_dequeue.deq_room$$_SDFF_PN0_
+export CLOCK_EARLY_PS = 35
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export GRT_SETUP_MARGIN = 5
+export GRT_HOLD_MARGIN = 22
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ECO on the routed design, with extracted parasitics. Sign-off extracts
 # again from the same rules, so small margins are enough.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-
-# The repair itself is off. On the first routed design, repair_timing in the
-# incremental global route stopped with RSZ-0074 (a net's global route
-# reached one of its two pins), so the stage only reports timing until the
-# ECO is reworked.
-export ECO_REPAIR = 0
+export ECO_REPAIR = 1

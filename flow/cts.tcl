@@ -201,23 +201,28 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
+
+# Input net of the buffer that drives a clock net
+proc net_above {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    error "cts: clock net [$net getName] is not driven by a buffer"
+  }
+  return [[$driver findITerm A] getNet]
+}
 
 # Clock port of a net, through the buffers above it
 proc clock_port {net} {
   while {![llength [$net getBTerms]]} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      error "cts: clock net [$net getName] is not driven by a buffer"
-    }
-    set net [[$driver findITerm A] getNet]
+    set net [net_above $net]
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
@@ -368,6 +373,42 @@ estimate_parasitics -placement
 foreach branch $branches count $delay_counts {
   puts [format "cts: %s mean latency %.1f ps against %.1f, %d delay buffers" \
     [lindex $branch 0] [mean_latency [lindex $branch 2]] $latest $count]
+}
+detailed_placement
+
+# Leaves. Branch means leave the register tree's own spread and each
+# spine's leaves apart, so every leaf is now brought to the latest one.
+source flow/clock_balance.tcl
+balance_leaves core_clk $delay_cell $::env(CLOCK_TRIM_CELL) $::env(CLOCK_INSERTION_TARGET) \
+  {estimate_parasitics -placement}
+
+# Useful skew. A listed flop launches the worst paths and has setup slack to
+# spare at its own input, so it leaves its leaf for a buffer of its own,
+# hung one net higher up its leaf's chain at a time until it is clocked at
+# least CLOCK_EARLY_PS earlier. The runs record gives each flop's slacks.
+foreach name $::env(CLOCK_EARLY_FLOPS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no flip-flop $name for useful skew"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set before [get_property [get_pins "$name/CLK"] arrival_max_rise]
+  set net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  $clock_pin disconnect
+  set early_net [trunk_buffer ${name}_early [$db findMaster $::env(CLOCK_TRIM_CELL)] $x $y $net]
+  set early_input [[$block findInst ${name}_early] findITerm A]
+  $clock_pin connect $early_net
+  set early 0.0
+  while {$early < $::env(CLOCK_EARLY_PS)} {
+    set net [net_above $net]
+    $early_input disconnect
+    $early_input connect $net
+    estimate_parasitics -placement
+    set early [expr {$before - [get_property [get_pins "$name/CLK"] arrival_max_rise]}]
+  }
+  puts [format "cts: %s clocked from %s through a buffer of its own, %.1f ps earlier" $name \
+    [$net getName] $early]
 }
 detailed_placement
 check_placement -verbose

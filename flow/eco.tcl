@@ -10,21 +10,20 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_out/reports/11_eco_before.spef
+# The global router must hold routes of the routed design before the
+# resizer changes a net: without them, a pin swap stops the session in the
+# router's dirty-net bookkeeping. Parasitics of the routed nets then come
+# from the extraction, which its own session made, and those of the nets
+# that the repair changes from placement.
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef -corner slow $flow_out/reports/11_eco_before.spef
 read_spef -corner fast $flow_out/reports/11_eco_before.spef
-
 source flow/timing_report.tcl
-timing_report $flow_out/reports/11_eco_before_setup.txt slow max
-timing_report $flow_out/reports/11_eco_before_hold.txt fast min
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
+set setup_slack [get_property [lindex [find_timing_paths -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+set hold_slack [get_property [lindex [find_timing_paths -corner fast -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
+puts [format "eco: worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner" $setup_slack $hold_slack]
 
-# Extraction drops the router's patches from the database in memory, so a
-# design that needs no repair, or runs with the repair off, passes on as the
-# routed file itself.
 set met [expr {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)}]
 if {$met || !$::env(ECO_REPAIR)} {
   puts [expr {$met ? "eco: nothing to repair" : "eco: repair is off, the routed design passes unchanged"}]
@@ -45,9 +44,14 @@ foreach net [$block getNets] {
   set before_net([$net getName]) [net_pins $net]
 }
 
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Setup is repaired by sizing, threshold swaps and pin swaps only. The
+# resizer's buffer moves build a net's tree from those fresh global routes,
+# and on the first route one of them did not reach both pins of a net
+# (RSZ-0074).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+hold_by_corner "after the repair"
 
 # Cells that the repair left alone are locked while new and resized ones are
 # legalized around them.
@@ -98,6 +102,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $touched] cells new, resized or moved; wires of $rerouted nets removed"
+if {![dict size $touched]} {
+  puts "eco: the repair changed nothing, the routed design passes unchanged"
+  file copy -force $flow_out/10_route.odb $flow_out/11_eco.odb
+  exit
+}
+
 global_route -end_incremental
 detailed_route -output_drc $flow_out/reports/11_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

@@ -20,26 +20,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# Outline. The die has the set aspect, and the core inside its margin holds
-# cells and macros at the starting utilization, so the die height solves
-# (aspect * h - 2 * margin) * (h - 2 * margin) = core area.
+# Outline, fixed at RTL freeze. The die was sized once for the starting
+# utilization and the aspect, and stays as it is when the netlist changes.
 set margin $::env(FLOORPLAN_DIE_MARGIN)
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-# Die height in whole rows, width in whole sites
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
-    set site [$lib findSite $::env(PLACE_SITE)]
-  }
-}
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+set die_width $::env(FLOORPLAN_DIE_WIDTH)
+set die_height $::env(FLOORPLAN_DIE_HEIGHT)
+set core_area [expr {($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin)}]
+puts [format "floorplan: starting utilization %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
@@ -137,6 +124,33 @@ set pointer_east [[[lindex $pointer_banks 3] getBBox] xMax]
 set x [expr {($core_left + $pointer_east / double($dbu) - $fifo_width) / 2.0}]
 set y [expr {round((($core_bottom + $band_top - $fifo_height) / 2.0) / $row_grid) * $row_grid}]
 place_macro -macro_name [$fifo getName] -location [list $x $y] -orientation R0
+
+# Pass-through stages. The first stage is held to the north strip beside its
+# input pins and the second to the south edge beside its output pins, so the
+# only pbuf nets that cross the die run from stage to stage, where repair
+# buffers them.
+proc fence_stage {name pattern x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count != 576} {
+    error "floorplan: $count flip-flops match $pattern, expected 576"
+  }
+  puts [format "floorplan: %d flip-flops in %s, %.2f to %.2f um high" $count $name $y0 $y1]
+}
+set strip_bottom [expr {$bank_bottom + $bank_height + $::env(MACRO_HALO)}]
+fence_stage pbuf_north {u_passthru.north_stage\[*} $core_left $strip_bottom $core_right $core_top
+fence_stage pbuf_south {u_passthru.bus_out\[*} $core_left $core_bottom $core_right \
+  [expr {$core_bottom + $::env(SOUTH_STRIP_HEIGHT)}]
 
 # Keep-outs. Each macro gets a hard placement blockage as its halo on every
 # side that faces the core, and the rows inside it are cut. An instance halo

@@ -23,7 +23,6 @@ route: $(FLOW_OUT)/10_route.odb
 eco: $(FLOW_OUT)/11_eco.odb
 final: $(FLOW_OUT)/12_final.odb
 gds: $(FLOW_OUT)/12_final.gds
-views: $(FLOW_OUT)/views/sedge_iqm_fast.lib
 
 # Synthesis by ORFS, which keeps its own dependencies. The result is copied
 # only when the netlist changed, so that later stages rerun only then.
@@ -51,7 +50,7 @@ $(FLOW_OUT)/6_place.odb: $(FLOW_OUT)/5_gpl.odb flow/place.tcl constraints/func.s
 	$(FLOW_STAGE) STAGE=6_place SCRIPT=flow/place.tcl
 	$(FLOW_STAGE) picture STAGE=6_place_picture SCRIPT=flow/picture.tcl PICTURE_STAGE=6_place
 
-$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_place.odb flow/cts.tcl
+$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_place.odb flow/cts.tcl flow/clock_balance.tcl
 	$(FLOW_STAGE) STAGE=7_cts SCRIPT=flow/cts.tcl
 
 $(FLOW_OUT)/8_repair.odb: $(FLOW_OUT)/7_cts.odb flow/repair.tcl flow/timing_report.tcl constraints/func.sdc
@@ -63,7 +62,8 @@ $(FLOW_OUT)/9_grt.odb: $(FLOW_OUT)/8_repair.odb flow/grt.tcl constraints/func.sd
 $(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_grt.odb flow/route.tcl
 	$(FLOW_STAGE) STAGE=10_route SCRIPT=flow/route.tcl
 
-$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb flow/eco.tcl constraints/func.sdc
+$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc
+	$(FLOW_STAGE) STAGE=11_eco_extract SCRIPT=flow/eco_extract.tcl
 	$(FLOW_STAGE) STAGE=11_eco SCRIPT=flow/eco.tcl
 
 $(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/11_eco.odb flow/final.tcl constraints/func.sdc
@@ -73,10 +73,90 @@ $(FLOW_OUT)/12_final.gds: $(FLOW_OUT)/12_final.odb
 	$(FLOW_STAGE) gds
 	$(FLOW_STAGE) picture STAGE=12_final_picture SCRIPT=flow/picture.tcl PICTURE_STAGE=12_final
 
-# Hand-off views, one session for each corner
-$(FLOW_OUT)/views/sedge_iqm_fast.lib: $(FLOW_OUT)/12_final.gds flow/views.tcl
-	$(FLOW_STAGE) STAGE=13_views_slow SCRIPT=flow/views.tcl VIEW_CORNER=slow
-	$(FLOW_STAGE) STAGE=13_views_fast SCRIPT=flow/views.tcl VIEW_CORNER=fast
+# Hand-off views of the final database. The constraints are generated from
+# the project's and compared with them on the netlist before any timing model
+# is made from them, and each model is written in a session of its own.
+VIEWS = $(FLOW_OUT)/views
+VIEW_WORK = $(FLOW_OUT)/13_views
+VIEW_FILES = sedge_iqm.gds sedge_iqm.lef sedge_iqm.v \
+	sedge_iqm_slow.spef sedge_iqm_typical.spef sedge_iqm_fast.spef \
+	sedge_iqm_func.sdc sedge_iqm_shift.sdc \
+	sedge_iqm_func_slow.lib sedge_iqm_func_typical.lib sedge_iqm_func_fast.lib \
+	sedge_iqm_shift_slow.lib sedge_iqm_shift_fast.lib \
+	pin_order.cfg gray_bus.txt
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	ls -l $^
+
+$(VIEWS)/sedge_iqm.gds: $(FLOW_OUT)/12_final.gds
+	mkdir -p $(VIEWS)
+	cp -p $< $@
+
+$(VIEWS)/sedge_iqm.v: $(FLOW_OUT)/12_final.odb
+	mkdir -p $(VIEWS)
+	cp -p $(FLOW_OUT)/12_final.v $@
+
+# The kit has one set of extraction rules, so every corner's SPEF is the
+# same extraction.
+$(VIEWS)/sedge_iqm_%.spef: $(FLOW_OUT)/12_final.odb
+	mkdir -p $(VIEWS)
+	cp -p $(FLOW_OUT)/12_final.spef $@
+
+$(VIEWS)/sedge_iqm.lef: $(FLOW_OUT)/12_final.odb flow/abstract.tcl
+	$(FLOW_STAGE) STAGE=13_abstract SCRIPT=flow/abstract.tcl
+
+# An abstract that lost one VDD strap on the top layer must fail the check
+.PHONY: views-lef-bad
+views-lef-bad: $(VIEWS)/sedge_iqm.lef
+	mkdir -p $(VIEW_WORK)
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && /^ +RECT / && !done { done = 1; next } { print }' $< > $(VIEW_WORK)/bad.lef
+	test `grep -c RECT $(VIEW_WORK)/bad.lef` -eq `expr $$(grep -c RECT $<) - 1`
+	! $(FLOW_STAGE) STAGE=13_abstract_bad SCRIPT=flow/abstract.tcl VIEW_LEF=$(VIEW_WORK)/bad.lef > $(VIEW_WORK)/bad_lef.log 2>&1
+	grep 'abstract: pin VDD has [0-9]* shapes on M9, and the database [0-9]* straps there' $(VIEW_WORK)/bad_lef.log
+
+$(VIEWS)/sedge_iqm_%.sdc: $(FLOW_OUT)/12_final.odb flow/handoff_sdc.tcl flow/view_setup.tcl constraints/%.sdc
+	$(FLOW_STAGE) STAGE=13_sdc_$* SCRIPT=flow/handoff_sdc.tcl VIEW_MODE=$*
+
+# Worst slack and write_sdc of the project's constraints, then of the hand-off
+# file, on the netlist and SPEF of the views
+VIEW_CHECK_INPUTS = $(VIEWS)/sedge_iqm.v $(VIEWS)/sedge_iqm_slow.spef $(VIEWS)/sedge_iqm_fast.spef \
+	flow/handoff_sdc_check.tcl flow/view_setup.tcl
+
+$(VIEW_WORK)/sdc_check_%.txt: $(VIEWS)/sedge_iqm_%.sdc $(VIEW_CHECK_INPUTS)
+	$(FLOW_STAGE) STAGE=13_sdc_check_$*_project SCRIPT=flow/handoff_sdc_check.tcl VIEW_MODE=$* \
+		VIEW_SDC=constraints/$*.sdc VIEW_RESULT=$(VIEW_WORK)/sdc_project_$*.txt
+	$(FLOW_STAGE) STAGE=13_sdc_check_$* SCRIPT=flow/handoff_sdc_check.tcl VIEW_MODE=$* \
+		VIEW_SDC=$< VIEW_RESULT=$@ VIEW_REFERENCE=$(VIEW_WORK)/sdc_project_$*.txt
+
+# A hand-off file without its case analysis on scan_en must fail the check
+.PHONY: views-sdc-bad
+views-sdc-bad: $(VIEW_WORK)/sdc_check_func.txt
+	grep -v '^set_case_analysis 0 \[get_ports {scan_en}\]$$' $(VIEWS)/sedge_iqm_func.sdc > $(VIEW_WORK)/bad_func.sdc
+	test `wc -l < $(VIEW_WORK)/bad_func.sdc` -eq `expr $$(wc -l < $(VIEWS)/sedge_iqm_func.sdc) - 1`
+	! $(FLOW_STAGE) STAGE=13_sdc_check_bad SCRIPT=flow/handoff_sdc_check.tcl VIEW_MODE=func \
+		VIEW_SDC=$(VIEW_WORK)/bad_func.sdc VIEW_RESULT=$(VIEW_WORK)/bad/sdc_check_func.txt \
+		VIEW_REFERENCE=$(VIEW_WORK)/sdc_project_func.txt > $(VIEW_WORK)/bad_sdc.log 2>&1
+	grep "^FAIL handoff_sdc_check: func: write_sdc of the project's constraints gives 'set_case_analysis 0 \\[get_ports {scan_en}\\]'" $(VIEW_WORK)/bad_sdc.log
+
+$(VIEWS)/sedge_iqm_func_slow.lib $(VIEWS)/sedge_iqm_func_typical.lib $(VIEWS)/sedge_iqm_func_fast.lib: \
+		$(VIEWS)/sedge_iqm_func_%.lib: $(VIEW_WORK)/sdc_check_func.txt $(VIEWS)/sedge_iqm_%.spef flow/views.tcl flow/view_setup.tcl
+	$(FLOW_STAGE) STAGE=13_views_func_$* SCRIPT=flow/views.tcl VIEW_MODE=func VIEW_CORNER=$*
+
+$(VIEWS)/sedge_iqm_shift_slow.lib $(VIEWS)/sedge_iqm_shift_fast.lib: \
+		$(VIEWS)/sedge_iqm_shift_%.lib: $(VIEW_WORK)/sdc_check_shift.txt $(VIEWS)/sedge_iqm_%.spef flow/views.tcl flow/view_setup.tcl
+	$(FLOW_STAGE) STAGE=13_views_shift_$* SCRIPT=flow/views.tcl VIEW_MODE=shift VIEW_CORNER=$*
+
+$(VIEWS)/pin_order.cfg: flow/pin_order.cfg
+	mkdir -p $(VIEWS)
+	cp -p $< $@
+
+# The Gray-bus report goes with the views whether the check passes or not
+$(VIEWS)/gray_bus.txt: $(FLOW_OUT)/12_final.odb checks/gray_bus.tcl
+	mkdir -p $(VIEWS)
+	$(MAKE) --no-print-directory check-gray-bus CHECK_OUT=$(VIEW_WORK)/checks CHECK_THREADS=$(FLOW_THREADS) \
+		CHECK_ODB=$(FLOW_OUT)/12_final.odb CHECK_SPEF=$(FLOW_OUT)/12_final.spef || \
+		{ cp $(VIEW_WORK)/checks/gray_bus.txt $(VIEWS)/gray_bus_failed.txt; exit 1; }
+	cp $(VIEW_WORK)/checks/gray_bus.txt $@
 
 # Floorplan and scan targets on the globally placed design
 flow-check: $(FLOW_OUT)/5_gpl.odb

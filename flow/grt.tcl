@@ -28,8 +28,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/9_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The hold margin covers the difference between these parasitics and the
+# extracted ones, which cost the first route 16 ps of hold at the fast corner.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+hold_by_corner "before hold repair"
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+hold_by_corner "after hold repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/9_grt_congestion_timing.rpt

@@ -27,4 +27,14 @@ if {[string match "*final*" $stage]} {
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 save_image -area $area -width 1600 $::env(FLOW_OUT)/reports/$stage.png
+
+# The placed design once more, with the state pipeline, the descriptor store
+# and the lane logic highlighted in three colours
+if {$stage eq "6_place"} {
+  select -type Inst -name u_state_pipe.* -highlight 0
+  select -type Inst -name u_descriptor_store.* -highlight 1
+  select -type Inst -name u_lane* -highlight 2
+  select -type Inst -name u_link_rx.* -highlight 2
+  save_image -area $area -width 1600 $::env(FLOW_OUT)/reports/${stage}_units.png
+}
 exit

@@ -5,6 +5,14 @@ source flow/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Tie cells. Synthesis leaves one tie cell for each constant, however far
+# apart its loads are, so every load gets a tie cell of its own beside it.
+foreach tie {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($tie) cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
+}
+
 # A buffer at every data port, so that the port sees one known load and
 # drive. Clock ports get their buffers from the tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L

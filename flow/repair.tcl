@@ -10,15 +10,20 @@ source flow/timing_report.tcl
 timing_report $flow_out/reports/8_repair_before_setup.txt slow max
 timing_report $flow_out/reports/8_repair_before_hold.txt fast min
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# The setup margin covers what the first route lost from here to global
+# routing. Hold is repaired at the fast corner, where the macros' 10% derate
+# of the constraints applies, and each corner's worst hold is logged.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+hold_by_corner "before hold repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
+hold_by_corner "after hold repair"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # Legalization moves cells, so setup is repaired once more in place.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_buffering
 detailed_placement
 check_placement -verbose
 

@@ -48,3 +48,11 @@ proc stage_reports {stage} {
   report_clock_skew -hold -corner fast
   report_design_area
 }
+
+# Worst hold slack at each corner, for the log of a repair
+proc hold_by_corner {label} {
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -corner $corner -path_delay min -group_path_count 1 -sort_by_slack] 0]
+    puts [format "hold %s: %s corner worst %.1f ps" $label $corner [get_property $path slack]]
+  }
+}

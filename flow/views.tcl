@@ -1,39 +1,35 @@
-# Hand-off views of the final database: abstract, netlist, constraints and
-# one timing model for the corner in VIEW_CORNER
-#
-# Each corner is written in a session of its own. With both corners loaded,
-# the fast model takes the slow corner's clock-to-output delays and hides
-# hold misses at the top level.
+# Liberty timing model of the final database, for one mode and one corner
 
 set flow_out $::env(FLOW_OUT)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views $flow_out/views
-file mkdir $views
+set work $flow_out/13_views
+file mkdir $work
 
-suppress_message STA 1111
-suppress_message STA 1140
-set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
-}
+# Only this corner's libraries are read. With two corners loaded, the fast
+# model took the slow corner's clock-to-output delays.
+source flow/view_setup.tcl
+read_libraries $corner
 source $::env(PLATFORM_TCL)
 read_db $flow_out/12_final.odb
+read_spef $views/sedge_iqm_$corner.spef
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $::env(SET_RC_TCL)
-set_propagated_clock [all_clocks]
-read_spef $flow_out/12_final.spef
-
-# The model's arcs must not hold the driving cell of the SDC, which the top
-# level replaces with its own drivers.
-set_input_transition 0 [all_inputs]
-write_timing_model -library_name sedge_iqm_$corner $views/sedge_iqm_$corner.lib
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/sedge_iqm.lef
-  write_verilog $views/sedge_iqm.v
-  write_sdc -no_timestamp $views/sedge_iqm.sdc
-  file copy -force $flow_out/12_final.spef $views/sedge_iqm.spef
-  file copy -force $flow_out/12_final.gds $views/sedge_iqm.gds
+# The hand-off constraints less their driving cells, because
+# write_timing_model counts the clock port's driving cell into every arc.
+# The chip drives the ports with its own cells.
+set stream [open $views/sedge_iqm_$mode.sdc]
+set constraints [read $stream]
+close $stream
+set model_sdc $work/sedge_iqm_${mode}_model.sdc
+set stream [open $model_sdc w]
+foreach line [split $constraints \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $stream $line
+  }
 }
+close $stream
+
+read_constraints $model_sdc
+
+write_timing_model -library_name sedge_iqm_${mode}_$corner $views/sedge_iqm_${mode}_$corner.lib

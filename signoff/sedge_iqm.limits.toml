@@ -112,3 +112,16 @@ min = 90.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# outline, fixed at RTL freeze: 1.5 times as wide as tall at 53% starting
+# utilization (422.820 x 281.880 um)
+[[goal]]
+figure = "die_area_um2"
+min = 118600
+max = 119200
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505

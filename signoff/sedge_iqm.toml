@@ -94,15 +94,3 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/flow/power_sources.toml"
-
-# Outline, fixed at RTL freeze: 1.5 times as wide as tall, and the die that
-# the floorplan made for 53% starting utilization
-[[goal]]
-figure = "die_aspect"
-value = "die_width_um / die_height_um"
-min = 1.495
-max = 1.505
-
-[[goal]]
-figure = "die_area_um2"
-max = 119200
