@@ -735,9 +735,10 @@ pin on a leaf of its own.
 One flop gets useful skew. ``u_dequeue.deq_room`` launches the worst paths
 after the tree (busy banks, retirement select and the bank write data and
 address, 22 ps short on the tree stage without it), and has 140 ps of setup
-slack at its own input, so it is clocked at least 35 ps earlier by a buffer
-of its own higher up its leaf's chain. The domain's skew stays within its
-80 ps limit, which the project's check measures over all sinks.
+slack at its own input, so it is clocked by a buffer of its own on the net
+above its leaf and the leaf's delay buffers, 49.8 ps earlier than its leaf on
+the second route's tree. The domain's skew must still stay within its 80 ps
+limit, which the project's check measures over all sinks.
 
 Skew and insertion delay are measured over every sink of a domain, macro
 clock pins included, at both corners with the routed parasitics. Insertion

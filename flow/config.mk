@@ -78,15 +78,13 @@ export CTS_CLUSTER_DIAMETER = 50
 export CLOCK_INSERTION_TARGET = 370
 # Useful skew: u_dequeue.deq_room launches the worst paths of the tree stage
 # (-22 ps into the state and pointer banks) and has 140 ps of setup slack at
-# its own input, so it is clocked at least 35 ps early. That leaves the
-# domain's skew under its 80 ps limit.
+# its own input, so it is clocked from above its leaf.
 export CLOCK_EARLY_FLOPS = u_dequeue.deq_room$$_SDFF_PN0_
-export CLOCK_EARLY_PS = 35
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export GRT_SETUP_MARGIN = 5
-export GRT_HOLD_MARGIN = 22
+export GRT_HOLD_MARGIN = 10
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ECO on the routed design, with extracted parasitics. Sign-off extracts

@@ -205,8 +205,8 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
-# Input net of the buffer that drives a clock net
-proc net_above {net} {
+# Buffer that drives a clock net, and the net at its input
+proc net_driver {net} {
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -216,7 +216,11 @@ proc net_above {net} {
   if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
     error "cts: clock net [$net getName] is not driven by a buffer"
   }
-  return [[$driver findITerm A] getNet]
+  return $driver
+}
+
+proc net_above {net} {
+  return [[[net_driver $net] findITerm A] getNet]
 }
 
 # Clock port of a net, through the buffers above it
@@ -383,9 +387,9 @@ balance_leaves core_clk $delay_cell $::env(CLOCK_TRIM_CELL) $::env(CLOCK_INSERTI
   {estimate_parasitics -placement}
 
 # Useful skew. A listed flop launches the worst paths and has setup slack to
-# spare at its own input, so it leaves its leaf for a buffer of its own,
-# hung one net higher up its leaf's chain at a time until it is clocked at
-# least CLOCK_EARLY_PS earlier. The runs record gives each flop's slacks.
+# spare at its own input, so it leaves its leaf for a buffer of its own on
+# the net above the leaf and its delay buffers. The runs record gives each
+# flop's slacks.
 foreach name $::env(CLOCK_EARLY_FLOPS) {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -393,22 +397,16 @@ foreach name $::env(CLOCK_EARLY_FLOPS) {
   }
   set clock_pin [$inst findITerm CLK]
   set before [get_property [get_pins "$name/CLK"] arrival_max_rise]
-  set net [$clock_pin getNet]
+  set net [net_above [$clock_pin getNet]]
+  while {[string match *_balance* [[net_driver $net] getName]]} {
+    set net [net_above $net]
+  }
   lassign [$inst getLocation] x y
   $clock_pin disconnect
-  set early_net [trunk_buffer ${name}_early [$db findMaster $::env(CLOCK_TRIM_CELL)] $x $y $net]
-  set early_input [[$block findInst ${name}_early] findITerm A]
-  $clock_pin connect $early_net
-  set early 0.0
-  while {$early < $::env(CLOCK_EARLY_PS)} {
-    set net [net_above $net]
-    $early_input disconnect
-    $early_input connect $net
-    estimate_parasitics -placement
-    set early [expr {$before - [get_property [get_pins "$name/CLK"] arrival_max_rise]}]
-  }
+  $clock_pin connect [trunk_buffer ${name}_early [$db findMaster $::env(CLOCK_TRIM_CELL)] $x $y $net]
+  estimate_parasitics -placement
   puts [format "cts: %s clocked from %s through a buffer of its own, %.1f ps earlier" $name \
-    [$net getName] $early]
+    [$net getName] [expr {$before - [get_property [get_pins "$name/CLK"] arrival_max_rise]}]]
 }
 detailed_placement
 check_placement -verbose

@@ -28,8 +28,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/9_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-# The hold margin covers the difference between these parasitics and the
-# extracted ones, which cost the first route 16 ps of hold at the fast corner.
+# Hold is only held clear here. The difference between these parasitics and
+# the extracted ones, 16 ps of hold at the fast corner on the first route, is
+# left to the ECO stage, which repairs hold with the extracted parasitics. A
+# margin of 22 ps that covered it here found 4,948 endpoints and had not
+# finished after 25 minutes.
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 hold_by_corner "before hold repair"
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
