@@ -161,3 +161,63 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router and the sign-off checker; 0 deck markers beyond the stock classes
      - 63,763 (55%)
      - ``first_route.rst``
+   * - second trial synthesis, parallel compare
+     - 3edc125
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 49,351 to 52,850 cells (16 to 20 entries); 17 entries, 50,010
+     - ``trial_synthesis.rst``
+   * - second route, placement
+     - 3edc125
+     - placement
+     - -32.3
+     - -156.1
+     - not timed
+     - not run
+     - not run
+     - 63,142 (54%)
+     - ``second_route.rst``
+   * - second route, tree and repair
+     - 3edc125
+     - clock tree
+     - +34.4
+     - 0.0
+     - +14.1
+     - not run
+     - not run
+     - 63,761 (55%)
+     - ``second_route.rst``
+   * - second route, global route with a 22 ps hold margin
+     - 8c78786
+     - global route, hold repair
+     - +7.0
+     - 0.0
+     - stopped after 25 minutes in hold repair, 4,948 endpoints
+     - 0
+     - not run
+     -
+     - ``second_route.rst``
+   * - second route, global route
+     - 3edc125
+     - global route
+     - +7.3
+     - 0.0
+     - +11.6
+     - 0
+     - not run
+     - 63,766 (55%)
+     - ``second_route.rst``
+   * - second route, detailed route, ECO and sign-off
+     - 3edc125
+     - GDS, whole sign-off
+     - -8.2
+     - -29.5
+     - +5.7
+     - 0
+     - 0 from the router and the sign-off checker; 0 deck markers beyond the stock classes
+     - 63,766 (55%)
+     - ``second_route.rst``
