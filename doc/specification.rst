@@ -693,7 +693,10 @@ netlist of 52,850 cells) but never the outline.
   strip 4.32 um high along the south edge, each by a placement region that
   takes the 576 flops found by name. Without them the placer spread the first
   stage into the band, and the input nets from the north pins crossed the die
-  unbuffered (up to 0.54 ns of slew on the first route).
+  unbuffered (up to 0.54 ns of slew on the first route). Known weakness: the
+  flops are only members of each region, which the placer does not read, so
+  on the second route the first stage stood in the south strip; a group on
+  each region is still to be added.
 - Each constant load gets a tie cell of its own next to it. Synthesis leaves
   one tie cell for each constant, and on the first route one tie cell in the
   band drove the port buffer of ``creq_data[47]`` at 6.85 ns of slew.

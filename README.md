@@ -11,8 +11,8 @@ an 850 MHz core clock.
 ![routed layout](runs/layout.png)
 
 The design is not signed off. The second route (placed and routed by `make`
-with `FLOW_OUT=build/flow8` from the files of the commit that carries this
-README, RTL with the parallel tag compare and 17 cache entries) and its whole
+with `FLOW_OUT=build/flow8` from the flow files of commit 3edc125, unchanged
+since, RTL with the parallel tag compare and 17 cache entries) and its whole
 `signoff run` in both modes at SS, TT and FF give 23 passing checks. Setup at
 SS (-8.2 ps on 5 endpoints), IR drop (3.79% VDD, 3.15% VSS), slew on 70
 `pbuf_in` pins and clock-pin slew at TT on 2 pins are open, each with a row
