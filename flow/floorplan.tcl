@@ -128,28 +128,12 @@ place_macro -macro_name [$fifo getName] -location [list $x $y] -orientation R0
 # Pass-through stages. The first stage is held to the north strip beside its
 # input pins and the second to the south edge beside its output pins, so the
 # only pbuf nets that cross the die run from stage to stage, where repair
-# buffers them.
-proc fence_stage {name pattern x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      $region addInst $inst
-      incr count
-    }
-  }
-  if {$count != 576} {
-    error "floorplan: $count flip-flops match $pattern, expected 576"
-  }
-  puts [format "floorplan: %d flip-flops in %s, %.2f to %.2f um high" $count $name $y0 $y1]
-}
+# buffers them. Each strip is a region here; the global placement stage puts
+# the stage's flip-flops in it (flow/fences.tcl).
+source flow/fences.tcl
 set strip_bottom [expr {$bank_bottom + $bank_height + $::env(MACRO_HALO)}]
-fence_stage pbuf_north {u_passthru.north_stage\[*} $core_left $strip_bottom $core_right $core_top
-fence_stage pbuf_south {u_passthru.bus_out\[*} $core_left $core_bottom $core_right \
+fence_region pbuf_north $core_left $strip_bottom $core_right $core_top
+fence_region pbuf_south $core_left $core_bottom $core_right \
   [expr {$core_bottom + $::env(SOUTH_STRIP_HEIGHT)}]
 
 # Keep-outs. Each macro gets a hard placement blockage as its halo on every

@@ -6,7 +6,12 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The pass-through stages are held in their regions while the placer runs
+source flow/fences.tcl
+fence_place FIRM
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+fence_place PLACED
 
 source flow/stitch.tcl
 

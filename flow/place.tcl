@@ -25,6 +25,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Every flip-flop of the pass-through stages inside its region
+source flow/fences.tcl
+fence_check place
+
 # Timing at the slow corner
 estimate_parasitics -placement
 source flow/timing_report.tcl
