@@ -47,8 +47,11 @@ add_pdn_connect -grid lane_buffers -layers {M5 M6}
 add_pdn_connect -grid lane_buffers -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid lane_buffers -layers {M7 M8}
 
-# Macro grids
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0} \
+# Macro grids. A macro grid's halo also keeps the core grid's rail vias
+# out, so it is kept to none: with a halo of 2 um, the two rows under the
+# macro row got no via to M5 for the width of each macro, and fed from the
+# channels they gave the worst static drop of the second route.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.0 0.0 0.0 0.0} \
   -orient {R0 MY}
 add_pdn_connect -grid macros -layers {M4 M5}
 
