@@ -155,3 +155,81 @@ proc balance_leaves {port delay_cell trim_cell insertion_limit update} {
     $port [llength $leaves] [llength $levels] $target $added $trimmed]
   return [expr {$added + $trimmed}]
 }
+
+# Bank leaves against the register sinks, at global routing
+#
+# The tree stage balances on placement parasitics, and the spines' routes to
+# the banks come out faster than that estimate (35 to 50 ps on the second
+# route, read at global routing and again in the extracted database), while
+# the register tree comes out slower. Each listed bank driver is therefore
+# measured again here, with the global routes, and gets delay buffers at its
+# input until its banks' mean latency reaches the register sinks' mean plus
+# the offset, never past the insertion limit. `update` routes the new nets
+# and estimates parasitics again.
+proc balance_banks {port drivers offset delay_cell trim_cell insertion_limit update} {
+  set block [ord::get_db_block]
+  set registers {}
+  set banks [dict create]
+  foreach leaf [clock_leaves $port] {
+    lassign $leaf driver sinks
+    set name [$driver getName]
+    if {$name in $drivers} {
+      dict set banks $name [list $driver $sinks]
+    } else {
+      # Flip-flop clock pins are CLK, the macros' are clk
+      foreach sink $sinks {
+        if {[regexp {/CLK$} [get_full_name $sink]]} {
+          lappend registers $sink
+        }
+      }
+    }
+  }
+  foreach name $drivers {
+    if {![dict exists $banks $name]} {
+      error "clock balance: no bank leaf driven by $name"
+    }
+  }
+  if {![llength $registers]} {
+    error "clock balance: no register sinks of $port"
+  }
+  set register_mean [sink_latency $registers mean]
+  puts [format "clock balance: %d register sinks of %s, mean %.1f ps, latest %.1f ps" \
+    [llength $registers] $port $register_mean [sink_latency $registers max]]
+
+  foreach {cell pass} [list $delay_cell delay $trim_cell trim] {
+    set step ""
+    dict for {name leaf} $banks {
+      lassign $leaf driver sinks
+      set mean [sink_latency $sinks mean]
+      set spread [expr {[sink_latency $sinks max] - $mean}]
+      set target [expr {min($register_mean + $offset, $insertion_limit - $spread)}]
+      set count 0
+      if {$step eq ""} {
+        if {$target - $mean > 5.0} {
+          add_balance_delay $driver $cell 1
+          eval $update
+          set step [expr {[sink_latency $sinks mean] - $mean}]
+          puts [format "clock balance: one %s adds %.1f ps at %s" $cell $step $name]
+          set mean [sink_latency $sinks mean]
+          set count 1
+        }
+      }
+      if {$step ne ""} {
+        set more [expr {$pass eq "delay" ? int(floor(($target - $mean) / $step + 0.5)) : (($target - $mean) > $step / 2.0 ? 1 : 0)}]
+        if {$more > 0} {
+          add_balance_delay $driver $cell $more
+          incr count $more
+        }
+      }
+      dict set counts $name $pass $count
+      dict set targets $name $target
+    }
+    eval $update
+  }
+  dict for {name leaf} $banks {
+    lassign $leaf driver sinks
+    puts [format "clock balance: %s banks mean %.1f ps against %.1f, %d delay and %d trim buffers" \
+      $name [sink_latency $sinks mean] [dict get $targets $name] \
+      [dict get $counts $name delay] [dict get $counts $name trim]]
+  }
+}

@@ -81,14 +81,29 @@ export CLOCK_INSERTION_TARGET = 370
 # its own input, so it is clocked from above its leaf.
 export CLOCK_EARLY_FLOPS = u_dequeue.deq_room$$_SDFF_PN0_
 
+# Bank clocks at global routing. The spines to the state and pointer banks
+# (columns 0 to 3) came out 35 to 50 ps faster than their placement estimate
+# on the second route, against setup into the banks (worst -8.2 ps, into
+# u_state_bank3) while paths out of the state banks kept +49 ps and out of the
+# pointer banks over +200 ps. Slack in and out evens out about 10 ps under
+# the register sinks' mean, so these drivers are brought there on the global
+# routes. The descriptor banks' paths were not read for this and stay as the
+# tree left them.
+export CLOCK_BANK_DRIVERS = clock_banks0 clock_banks1 clock_banks2 clock_banks3
+export CLOCK_BANK_OFFSET = -10
+export CLOCK_INSERTION_LIMIT = 350
+
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-export GRT_SETUP_MARGIN = 5
+# Setup fell 38 and 39 ps from global to detailed routing on the first two
+# routes, so repair at global routing keeps most of that back.
+export GRT_SETUP_MARGIN = 25
 export GRT_HOLD_MARGIN = 10
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# ECO on the routed design, with extracted parasitics. Sign-off extracts
-# again from the same rules, so small margins are enough.
-export ECO_SETUP_MARGIN = 5
+# ECO on the routed design, with extracted parasitics. The second route's
+# ECO estimate of its changed nets was 14 ps optimistic against the final
+# extraction, so setup takes a margin above that; hold stays small.
+export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 5
 export ECO_REPAIR = 1

@@ -1,7 +1,8 @@
 # Physical flow, from synthesis to the final database and GDS
 
 FLOW_OUT := build/flow
-FLOW_THREADS := 6
+# Results repeat exactly only at one thread count; the routes were made at 8.
+FLOW_THREADS := 8
 FLOW_ORFS_HOME = $(abspath $(FLOW_OUT))/orfs
 FLOW_ORFS_RESULTS = $(FLOW_ORFS_HOME)/results/asap7/sedge_iqm/base
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -34,7 +35,7 @@ $(FLOW_OUT)/1_synth.odb: FORCE
 		cp -p $(FLOW_ORFS_RESULTS)/1_synth.odb $@; \
 	fi
 
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/load.tcl flow/config.mk
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.odb flow/floorplan.tcl flow/fences.tcl flow/pins.tcl flow/pin_order.cfg flow/load.tcl flow/config.mk
 	$(FLOW_STAGE) STAGE=2_floorplan SCRIPT=flow/floorplan.tcl
 
 $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl flow/power_sources.tcl
@@ -43,10 +44,10 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl flow/power_sourc
 $(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/3_pdn.odb flow/scan.tcl
 	$(FLOW_STAGE) STAGE=4_scan SCRIPT=flow/scan.tcl
 
-$(FLOW_OUT)/5_gpl.odb: $(FLOW_OUT)/4_scan.odb flow/gpl.tcl flow/stitch.tcl constraints/func.sdc
+$(FLOW_OUT)/5_gpl.odb: $(FLOW_OUT)/4_scan.odb flow/gpl.tcl flow/fences.tcl flow/stitch.tcl constraints/func.sdc
 	$(FLOW_STAGE) STAGE=5_gpl SCRIPT=flow/gpl.tcl
 
-$(FLOW_OUT)/6_place.odb: $(FLOW_OUT)/5_gpl.odb flow/place.tcl constraints/func.sdc
+$(FLOW_OUT)/6_place.odb: $(FLOW_OUT)/5_gpl.odb flow/place.tcl flow/fences.tcl constraints/func.sdc
 	$(FLOW_STAGE) STAGE=6_place SCRIPT=flow/place.tcl
 	$(FLOW_STAGE) picture STAGE=6_place_picture SCRIPT=flow/picture.tcl PICTURE_STAGE=6_place
 
@@ -56,7 +57,7 @@ $(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_place.odb flow/cts.tcl flow/clock_balance.t
 $(FLOW_OUT)/8_repair.odb: $(FLOW_OUT)/7_cts.odb flow/repair.tcl flow/timing_report.tcl constraints/func.sdc
 	$(FLOW_STAGE) STAGE=8_repair SCRIPT=flow/repair.tcl
 
-$(FLOW_OUT)/9_grt.odb: $(FLOW_OUT)/8_repair.odb flow/grt.tcl constraints/func.sdc
+$(FLOW_OUT)/9_grt.odb: $(FLOW_OUT)/8_repair.odb flow/grt.tcl flow/clock_balance.tcl flow/config.mk constraints/func.sdc
 	$(FLOW_STAGE) STAGE=9_grt SCRIPT=flow/grt.tcl
 
 $(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_grt.odb flow/route.tcl

@@ -20,6 +20,23 @@ source flow/timing_report.tcl
 timing_report $flow_out/reports/9_grt_before_setup.txt slow max
 timing_report $flow_out/reports/9_grt_before_hold.txt fast min
 
+# Bank clocks measured again on the global routes and brought to the
+# register sinks' mean plus the offset (flow/clock_balance.tcl gives the
+# reason, the runs record the paths that set the offset)
+source flow/clock_balance.tcl
+global_route -start_incremental
+balance_banks core_clk $::env(CLOCK_BANK_DRIVERS) $::env(CLOCK_BANK_OFFSET) \
+  $::env(CLOCK_DELAY_CELL) $::env(CLOCK_TRIM_CELL) $::env(CLOCK_INSERTION_LIMIT) {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+global_route -end_incremental
+estimate_parasitics -global_routing
+timing_report $flow_out/reports/9_grt_banks_setup.txt slow max
+timing_report $flow_out/reports/9_grt_banks_hold.txt fast min
+
 # Electrical repair, then setup and hold, each followed by legalization and
 # rerouting of the nets that it changed
 repair_design
