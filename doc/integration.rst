@@ -11,12 +11,12 @@ in the Sedge-IQM interface document, and how the block works in the Sedge-IQM
 specification.
 
 The block is not signed off. Every figure below names the run that made it.
-Today these are the first route (placed and routed at commit 9e5d662, ECO and
-final stages rebuilt at 8fccc1b, ``FLOW_OUT=build/flow4``), its whole sign-off
-run, and the views that ``make views`` built from its final database. The
-SRAM macros have a typical Liberty view only, which the constraints derate by
-10% at every corner, so every timing, power and IR-drop figure that involves
-them is an estimate.
+Today this is the third route (``make`` from a clean build folder at commit
+9cee5be, ``FLOW_OUT=build/flow``), its whole sign-off run, the project's own
+checks on its final database, and the views that ``make views`` built from
+that database. The SRAM macros have a typical Liberty view only, which the
+constraints derate by 10% at every corner, so every timing, power and
+IR-drop figure that involves them is an estimate.
 
 Views
 -----
@@ -54,8 +54,9 @@ views. So the cells of the 32x46 register file (``fakeregfile_32x46``, the
 four lane buffers) are empty in ``sedge_iqm.gds``, and so are those of
 ``fakeram7_2048x39`` and ``fakeram7_256x32``. The chip's GDS merge must
 accept these three empty cells, as the block's own merge does. The GDS
-stage of the first route logged all three as LEF cells without a layout, and
-a KLayout read of its ``sedge_iqm.gds`` found no shape in any of them.
+stage of the third route logged all three as LEF cells without a layout, and
+the sign-off's DRC and LVS of that GDS took them as black boxes with no
+layout.
 
 The kit has one set of extraction rules, so the three SPEF files are the same
 extraction, copied under each corner's name. The corners differ only in their
@@ -64,10 +65,11 @@ Liberty libraries.
 Outline and pins
 ----------------
 
-The die is 422.820 um wide and 281.880 um high (1.5 : 1). Signal pins are 0.024 x 0.192 um on M5 at the north
-and south edges and 0.192 x 0.024 um on M4 at the west and east edges, each
-touching its edge. Positions below are pin centres, x from the west edge and
-y from the south edge. The pins of each group follow in the order of
+The die is 422.820 um wide and 281.880 um high (1.5 : 1). Signal pins are
+0.024 x 0.192 um on M5 at the north and south edges and 0.192 x 0.024 um on
+M4 at the west and east edges, each touching its edge. Positions below are
+pin centres in the abstract of the third route, x from the west edge and y
+from the south edge. The pins of each group follow in the order of
 ``pin_order.cfg``, from west to east or from south to north.
 
 .. list-table::
@@ -111,56 +113,59 @@ nothing over the block and reaches each pin from its edge. Signals inside are
 routed on M2 to M7, and M8 and M9 carry the power grid alone.
 
 ``make views`` checks that the abstract gives each supply pin one M9 shape
-for every M9 strap of that net in the database, and ``make views-lef-bad``
-shows that the check fails on an abstract that lost one VDD strap.
+for every M9 strap of that net in the database (84 of each net on the third
+route), and ``make views-lef-bad`` shows that the check fails on an abstract
+that lost one VDD strap.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no other domain. The
 grid runs M1 and M2 rails, M5 and M6 straps over the core and across the
-macros' M4 supply pins, and M7, M8 and M9 straps. The abstract gives the M9
-straps as the supply pins: 17 vertical straps for each net, 1.6 um wide at a
-25 um pitch, running the height of the core (y 2.151 to 279.729 um). VDD
-straps start at x 8.56 um and VSS straps at x 5.36 um. The chip's bumps
-connect to these straps.
+macros' M4 supply pins, and M7, M8 and M9 straps (specification, "Power
+grid"). The abstract of the third route gives the M9 straps as the supply
+pins: 84 vertical straps for each net, 2.0 um wide at a 5 um pitch, running
+the height of the core (y 2.151 to 279.729 um). The first VSS strap spans
+x 2.16 to 4.16 um and the first VDD strap x 4.66 to 6.66 um, so the two nets
+alternate every 2.5 um. The chip's bumps connect to these straps.
 
-The IR analysis assumed a bump for each rail every 50 um along the M9 straps
-(44 VDD and 44 VSS sources, listed in ``signoff/power_sources.toml``), and
-5 mW for each 2048x39 macro, 1 mW for each 32x46 and 2 mW for the 256x32 on
-top of the cell power. The power grid is being redesigned, because the drop
-is far above its 3% limit, so the figures of the present grid are kept in the
-table below alone.
+The IR analysis assumed a bump for each rail every 50 um on the M9 straps,
+the ground bumps offset from the power bumps in x and y. That gives 48 VDD
+sources (x 25.66 to 375.66 um, y 25 to 275 um) and 40 VSS sources (x 48.16
+to 398.16 um, y 50 to 250 um), which the power grid stage writes from its
+database and ``signoff/power_sources.toml`` holds. The macros were given
+5 mW for each 2048x39, 1 mW for each 32x46 and 2 mW for the 256x32 on top of
+their Liberty power, so the power and IR figures are estimates.
 
-.. list-table:: Power grid and static IR drop
+.. list-table:: Power grid and static IR drop, third route
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
    * - bump pitch for each rail
-     - 50 um, 44 VDD and 44 VSS bumps on M9
-     - first route, power grid stage
+     - 50 um, 48 VDD and 40 VSS bumps on M9
+     - third route, power grid stage
    * - supply at the IR analysis
      - 0.70 V (TT)
-     - first route, ``signoff run`` (ir)
+     - third route, ``signoff run`` (ir)
    * - VDD worst drop
-     - 81.3 mV (11.61%), average 19.0 mV
-     - first route, ``signoff run`` (ir)
+     - 11.3 mV (1.61%) at lane 2's 32x46 buffer, (5.2, 60.4) um, average 1.81 mV (estimate)
+     - third route, ``signoff run`` (ir)
    * - VSS worst rise
-     - 103 mV (14.67%), average 19.5 mV
-     - first route, ``signoff run`` (ir)
+     - 18.8 mV (2.68%) at lane 0's 32x46 buffer, (5.2, 12.1) um, average 2.41 mV (estimate)
+     - third route, ``signoff run`` (ir)
    * - limit for each rail
      - 3% (the block's share of the chip's drop)
      - specification, "Power grid"
    * - power at TT, sustained workload
-     - 174.4 mW, of which 145.7 mW in the macros (estimate)
-     - first route, ``signoff run`` (power)
+     - 177.4 mW, of which 145.7 mW in the macros (estimate)
+     - third route, ``signoff run`` (power)
 
-The IR drop is open and stands in ``signoff/pending``. The worst drop is at
-lane 0's 32x46 buffer at the west edge, which the grid does not reach well
-enough. Note that the drops of the two levels add, so the chip's own drop up
-to the block's bumps comes on top of the block's share.
+Both rails meet the limit. The worst points lie at the lane buffers on the
+west edge, which draw far more current for their area than the rest of the
+die. Note that the drops of the two levels add, so the chip's own drop up to
+the block's bumps comes on top of the block's share.
 
 Clocks and modes
 ----------------
@@ -171,11 +176,11 @@ Clocks and modes
    * - Clock
      - Functional period
      - Shift period
-     - Sinks
+     - Sinks, third route
    * - ``core_clk``
      - 1.176 ns (850 MHz), from the chip PLL
      - 10 ns
-     - 8,542 flops and a clock pin of each of the 21 macros
+     - 8,214 flops and a clock pin of each of the 21 macros
    * - ``rx_clk0`` .. ``rx_clk3``
      - 1.241 ns (805.66 MHz + 100 ppm), one from each SerDes lane
      - 10 ns
@@ -316,7 +321,7 @@ unless it gives the same slack and the same ``write_sdc`` lines. ``make
 views-sdc-bad`` shows that the check fails on a hand-off file without its
 case analysis on ``scan_en``.
 
-.. list-table:: Worst slack at the slow corner, on the hand-off netlist and SPEF of the first route (ps)
+.. list-table:: Worst slack at the slow corner, on the hand-off netlist and SPEF of the third route (ps)
    :header-rows: 1
 
    * - Mode
@@ -326,46 +331,49 @@ case analysis on ``scan_en``.
      - Hold WNS
    * - functional
      - ``constraints/func.sdc``
-     - -32.9
-     - -804.1
-     - +16.2
+     - +15.3
+     - 0.0
+     - +22.5
    * - functional
      - ``sedge_iqm_func.sdc``
-     - -32.9
-     - -804.1
-     - +16.2
+     - +15.3
+     - 0.0
+     - +22.5
    * - scan shift
      - ``constraints/shift.sdc``
-     - +544.3
+     - +504.6
      - 0.0
-     - +16.2
+     - +22.5
    * - scan shift
      - ``sedge_iqm_shift.sdc``
-     - +544.3
+     - +504.6
      - 0.0
-     - +16.2
+     - +22.5
 
-The setup miss is inside the block (see "Open items"). The paths that start
-or end at a port meet their budgets, as the same check reports:
+Both modes meet setup and hold. The functional setup figure is an estimate,
+because the worst path ends at the write data of a state bank
+(``u_state_pipe.u_state_bank3``), whose timing view is typical only. The
+paths that start or end at a port meet their budgets, as the same check
+reports:
 
-.. list-table:: Port paths, functional mode, hand-off constraints on the first route (ps)
+.. list-table:: Port paths, functional mode, hand-off constraints on the third route (ps)
    :header-rows: 1
 
    * - Check
      - Worst slack
      - Path
    * - setup from the inputs, SS
-     - +24.7
+     - +39.2
      - ``creq_ready`` into ``u_request_gen``
    * - setup to the outputs, SS
-     - +265.1
+     - +326.8
      - ``creq_valid``
    * - hold from the inputs, FF
-     - +1.0
-     - ``scan_in[14]`` into a ``pbuf`` flop's scan input
+     - +8.2
+     - ``rx_lane1[27]`` into ``u_lane1``
    * - hold to the outputs, FF
-     - +33.1
-     - ``pbuf_out[367]``
+     - +30.4
+     - ``pbuf_out[93]``
 
 Timing models
 ~~~~~~~~~~~~~
@@ -381,9 +389,9 @@ from the constraints without ``set_driving_cell``, because
 arc. So every arc assumes a 0 ps transition at the clock port, and the chip
 times the block with its own drivers.
 
-Every model of the first route holds the same arcs:
+Every model of the third route holds the same arcs:
 
-.. list-table:: Arcs in each model
+.. list-table:: Arcs in each model, third route
    :header-rows: 1
 
    * - Arc
@@ -423,7 +431,7 @@ the latest arrival at every sink on the final database with its SPEF,
 without the 5% derates and with the constraints' BUFx2 driving the clock
 port. Skew is the spread of those arrivals within one domain.
 
-.. list-table:: Insertion delay and skew, first route, ``make check-clock-tree`` (ps)
+.. list-table:: Insertion delay and skew, third route, ``make check-clock-tree`` (ps)
    :header-rows: 1
 
    * - Domain
@@ -435,80 +443,85 @@ port. Skew is the spread of those arrivals within one domain.
      - Skew
    * - core_clk
      - SS
-     - 8,563
-     - 257.3
-     - 293.0
-     - 332.8
-     - 75.5
+     - 8,235
+     - 273.8
+     - 328.2
+     - 358.8
+     - 85.1
    * - core_clk
      - FF
-     - 8,563
-     - 179.9
-     - 201.3
-     - 236.2
-     - 56.3
+     - 8,235
+     - 184.6
+     - 219.5
+     - 255.8
+     - 71.1
    * - rx_clk0
      - SS
      - 124
-     - 67.9
-     - 72.0
-     - 82.6
-     - 14.7
+     - 70.6
+     - 75.2
+     - 89.1
+     - 18.5
    * - rx_clk0
      - FF
      - 124
-     - 42.2
-     - 46.0
-     - 53.3
-     - 11.1
-   * - rx_clk1
-     - SS
-     - 124
-     - 70.0
-     - 77.5
-     - 91.7
-     - 21.7
-   * - rx_clk1
-     - FF
-     - 124
-     - 43.5
-     - 51.9
-     - 63.1
-     - 19.7
-   * - rx_clk2
-     - SS
-     - 124
-     - 71.8
-     - 75.8
-     - 89.8
-     - 18.0
-   * - rx_clk2
-     - FF
-     - 124
-     - 43.9
-     - 48.0
+     - 43.6
+     - 48.4
      - 59.0
-     - 15.1
+     - 15.4
+   * - rx_clk1
+     - SS
+     - 124
+     - 71.4
+     - 79.5
+     - 98.2
+     - 26.8
+   * - rx_clk1
+     - FF
+     - 124
+     - 43.7
+     - 52.4
+     - 68.9
+     - 25.2
+   * - rx_clk2
+     - SS
+     - 124
+     - 73.3
+     - 77.9
+     - 92.9
+     - 19.6
+   * - rx_clk2
+     - FF
+     - 124
+     - 46.6
+     - 51.5
+     - 63.7
+     - 17.1
    * - rx_clk3
      - SS
      - 124
-     - 80.8
-     - 85.0
-     - 103.2
-     - 22.4
+     - 78.9
+     - 82.2
+     - 96.0
+     - 17.1
    * - rx_clk3
      - FF
      - 124
-     - 50.3
-     - 54.9
-     - 70.9
-     - 20.6
+     - 49.4
+     - 53.2
+     - 63.6
+     - 14.2
+
+The check fails on core_clk at SS, with 85.1 ps of skew against the 80 ps
+limit and an insertion delay of 358.8 ps against 350 ps (see "Open items").
+Both limits are met at FF and on the lane clocks.
 
 The models give the same tree with a 0 ps transition at the clock port, so
-their figures are lower by about 12 ps on core_clk at SS. Their minimum is
-the earliest arrival of the edge at any sink and their maximum the latest.
+their latest arrival on core_clk at SS is 12.1 ps below the check's. Their
+minimum is the earliest arrival of the edge at any sink and their maximum the
+latest.
 
-.. list-table:: Clock tree paths of the functional models, first route, rising edge (ps)
+.. list-table:: Clock tree paths of the functional models, third route, rising edge (ps)
    :header-rows: 1
 
    * - Domain
@@ -516,25 +529,25 @@ the earliest arrival of the edge at any sink and their maximum the latest.
      - TT min / max
      - FF min / max
    * - core_clk
-     - 237.1 / 320.8
-     - 191.7 / 260.3
-     - 168.2 / 230.0
+     - 249.6 / 346.7
+     - 198.4 / 282.7
+     - 171.1 / 249.5
    * - rx_clk0
-     - 46.2 / 64.9
-     - 36.4 / 51.2
-     - 31.5 / 44.3
+     - 46.7 / 69.4
+     - 36.8 / 55.9
+     - 31.9 / 49.4
    * - rx_clk1
-     - 46.5 / 72.3
-     - 36.6 / 59.3
-     - 31.9 / 53.4
+     - 46.4 / 77.6
+     - 36.4 / 64.7
+     - 31.6 / 59.0
    * - rx_clk2
-     - 46.9 / 66.1
-     - 36.9 / 52.5
-     - 31.9 / 45.9
+     - 48.5 / 68.4
+     - 38.6 / 55.4
+     - 34.1 / 49.6
    * - rx_clk3
-     - 51.8 / 76.6
-     - 41.3 / 63.5
-     - 36.3 / 57.6
+     - 52.0 / 71.7
+     - 41.4 / 57.7
+     - 36.3 / 51.2
 
 The core_clk tree ends at 21 macro clock pins as well as its flops, and the
 load of those pins comes from the macros' typical-only view, so the core_clk
@@ -580,7 +593,7 @@ placement into 20 chains, each within one clock domain. In shift mode
 ``scan_en`` and ``test_mode`` are 1 and every clock port runs at 10 ns
 (100 MHz). Chain N shifts in on ``scan_in[N]`` and out on ``scan_out[N]``.
 
-.. list-table:: Chains of the first route
+.. list-table:: Scan chains, third route
    :header-rows: 1
 
    * - Chains
@@ -591,12 +604,12 @@ placement into 20 chains, each within one clock domain. In shift mode
      - 123 each
    * - 4 to 19
      - core_clk
-     - 534, except chains 7 and 15 with 533
+     - 513, except chains 5, 8, 10, 13, 16 and 18 with 514
 
-The lengths come from the stitch report of the first route
+The lengths come from the stitch report of the third route
 (``reports/scan_chains.txt``). ``make check-scan-flush`` traced them in the
-final netlist and passed a flush of 598 shifts through every chain. The
-macros are not on any chain.
+final netlist of that route and passed a flush of 578 shifts through every
+chain. The macros are not on any chain.
 
 Gray buses
 ----------
@@ -611,7 +624,7 @@ the launch clock's source edge, so it holds the launch clock's insertion
 delay as well as the data path, and the spread is the latest bit less the
 earliest.
 
-.. list-table:: Gray buses, first route, slow corner, ``make views`` (ps)
+.. list-table:: Gray buses, third route, slow corner, ``make views`` (ps)
    :header-rows: 1
 
    * - Bus
@@ -622,43 +635,47 @@ earliest.
    * - ``u_lane0.u_sync_read_pointer``
      - core_clk
      - rx_clk0
-     - 413.7
-     - 9.6
+     - 425.6
+     - 3.5
    * - ``u_lane1.u_sync_read_pointer``
      - core_clk
      - rx_clk1
-     - 388.7
-     - 4.0
+     - 432.6
+     - 11.1
    * - ``u_lane2.u_sync_read_pointer``
      - core_clk
      - rx_clk2
-     - 396.2
-     - 14.5
+     - 429.3
+     - 3.9
    * - ``u_lane3.u_sync_read_pointer``
      - core_clk
      - rx_clk3
-     - 396.5
-     - 10.4
+     - 428.4
+     - 4.4
    * - ``u_link_rx.u_lane_read0.u_sync_write_pointer``
      - rx_clk0
      - core_clk
-     - 163.1
-     - 11.1
+     - 170.8
+     - 12.6
    * - ``u_link_rx.u_lane_read1.u_sync_write_pointer``
      - rx_clk1
      - core_clk
-     - 164.5
-     - 10.1
+     - 177.6
+     - 21.1
    * - ``u_link_rx.u_lane_read2.u_sync_write_pointer``
      - rx_clk2
      - core_clk
-     - 172.3
-     - 14.0
+     - 213.4
+     - 51.6
    * - ``u_link_rx.u_lane_read3.u_sync_write_pointer``
      - rx_clk3
      - core_clk
-     - 194.0
-     - 26.8
+     - 209.5
+     - 44.0
+
+Every bus meets both bounds. The widest spread is that of lane 2's write
+pointer, whose bit 5 has a data path of 130.3 ps against 80 to 90 ps for the
+other bits.
 
 The buses are wholly inside the block, so the chip has nothing to time on
 them.
@@ -666,28 +683,38 @@ them.
 Open items
 ----------
 
-The design is not signed off. These items are open, each with a row in
-``signoff/pending``:
+The design is not signed off. The whole sign-off of the third route ended
+in SIGNOFF FAIL. Apart from its open electrical check, it failed only because
+pending rows of the earlier routes had nothing left to hold and because the
+recorded figures changed. Two items are open:
 
-- Setup on core_clk misses by 32.9 ps at SS after routing (77 endpoints, all
-  inside the block, into ``u_state_pipe.update_from_bank`` and the state
-  banks' addresses). No port path is among them (see "Port paths").
-- Hold misses by 1.2 ps at FF on two descriptor bank write-data pins, inside
-  the block.
-- The repair of the ECO stage is switched off, so the routed design is handed
-  on without a repair on its extracted parasitics.
-- Static IR drop is 11.6% on VDD and 14.7% on VSS against 3%, and the power
-  grid is being redesigned (see "Power").
-- Slew is over the Liberty limit on 99 pins. The port buffer of
-  ``creq_data[47]`` is fed by a distant tie cell, and long nets run from the
-  ``pbuf_in`` pins to repair buffers.
-- Clock-pin slew at TT is 63.5 ps on 2 of 9,034 pins, against 60 ps.
-- Scan chain 3 ends on a synchronizer first stage
-  (``u_lane3.u_sync_read_pointer.stage1[5]``), because the stitch that built
-  this database did not recognize multi-bit first stages.
-- The power sources generated for the sign-off carried the build folder's
-  name in their header, so the sign-off's rebuilt-file check is open until
-  the next full build.
+- Slew is over the 320 ps Liberty limit on 32 pins at SS (12 at TT and 8 at
+  FF), the worst 391 ps at ``place13118/A``. They lie on long nets between
+  buffers that repair placed in the channels, and one is the scan input of a
+  first-stage ``pbuf`` flop. This is the sign-off's electrical check, which
+  stands in ``signoff/pending``. The long ``pbuf_in`` nets of the earlier
+  routes are gone.
+- The project's clock check fails on core_clk at SS (see "Clock insertion
+  delay"). The skew of 85.1 ps comes from ``u_dequeue.deq_room``, which the
+  tree clocks 60.6 ps early for useful skew. It is the earliest sink at
+  273.8 ps, 34 ps ahead of the next one (307.6 ps), and without it the spread
+  is 51.2 ps. The insertion delay of 358.8 ps is set by the first ``pbuf``
+  stage's flops in the north strip, which take their clock from taps on the
+  channel spines and are the latest sinks.
+
+These items of the earlier routes are closed on the third route:
+
+- Setup and hold are met in both modes at SS, TT and FF in the sign-off. The
+  worst setup is +15.3 ps at SS, into state bank 3 (an estimate), and the
+  worst hold +5.3 ps at FF.
+- Static IR drop is within 3% on both rails (see "Power").
+- Clock-pin slew at TT is at most 49.7 ps on 8,706 pins, against 60 ps.
+- The ECO stage repairs the routed database on its extracted parasitics, as
+  a scripted stage of the flow.
+- No scan chain ends on a synchronizer stage, and the sign-off's crossings
+  check passes.
+- The power sources of the sign-off are rebuilt by the flow and equal
+  ``signoff/power_sources.toml``.
 
 Known limits of the views and the block:
 
@@ -706,8 +733,7 @@ Known limits of the views and the block:
 Refreshing the figures
 ----------------------
 
-The final database will be rebuilt. Each table above is refreshed from these
-commands on the new database:
+Each table above is refreshed from these commands on a new final database:
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +752,7 @@ commands on the new database:
      - ``make check-clock-tree`` on the final database and its SPEF
    * - Clock tree paths of the functional models
      - ``make views``, ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin in ``sedge_iqm_func_*.lib``
-   * - Chains of the first route
+   * - Scan chains
      - ``reports/scan_chains.txt`` of the flow, and ``make check-scan-flush``
    * - Gray buses
      - ``make views`` (``gray_bus.txt``)

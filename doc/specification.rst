@@ -690,13 +690,16 @@ netlist of 52,850 cells) but never the outline.
   on both, on M5. The full-cycle segment between the stages runs over the
   macros on M5 and M7, which the macros leave free (they block M1 to M4).
 - The first ``pbuf`` stage is held to the north strip and the second to a
-  strip 4.32 um high along the south edge, each by a placement region that
-  takes the 576 flops found by name. Without them the placer spread the first
-  stage into the band, and the input nets from the north pins crossed the die
-  unbuffered (up to 0.54 ns of slew on the first route). Known weakness: the
-  flops are only members of each region, which the placer does not read, so
-  on the second route the first stage stood in the south strip; a group on
-  each region is still to be added.
+  strip 4.32 um high along the south edge. Each strip is a placement region,
+  but the global placer holds no cell by region membership alone, and with a
+  group on the region it counts every fixed cell of the core against the
+  region and diverges. So before global placement each of the 576 flops of a
+  stage, found by name, is set at its port's x in one of the six rows nearest
+  its port edge (rank among the ports modulo six) and held fixed while the
+  placer runs; legalization then moves it to a free site nearby, and the
+  placement stage fails if any flop lies outside its region. Without this the
+  placer spread the first stage into the band on the first route (up to
+  0.54 ns of slew on the input nets) and into the south strip on the second.
 - Each constant load gets a tie cell of its own next to it. Synthesis leaves
   one tie cell for each constant, and on the first route one tie cell in the
   band drove the port buffer of ``creq_data[47]`` at 6.85 ns of slew.
@@ -735,13 +738,13 @@ sign-off. Clock wiring is on M5 and above, and its delay is estimated on M5.
 Each lane tree is local to the west edge, with the lane buffer's write clock
 pin on a leaf of its own.
 
-One flop gets useful skew. ``u_dequeue.deq_room`` launches the worst paths
-after the tree (busy banks, retirement select and the bank write data and
-address, 22 ps short on the tree stage without it), and has 140 ps of setup
-slack at its own input, so it is clocked by a buffer of its own on the net
-above its leaf and the leaf's delay buffers, 49.8 ps earlier than its leaf on
-the second route's tree. The domain's skew must still stay within its 80 ps
-limit, which the project's check measures over all sinks.
+No flop is clocked early for useful skew. On the second and third routes
+``u_dequeue.deq_room``, which launches paths into the state and pointer banks
+and had setup slack to spare at its own input, was clocked by a buffer of its
+own above its leaf (49.8 and 60.6 ps early). On the third route it was then
+the domain's earliest sink by 34 ps and alone took the skew to 85.1 ps,
+against 51.2 ps over the other sinks, so the flow keeps the step (a list of
+flops, empty) but lists none.
 
 Skew and insertion delay are measured over every sink of a domain, macro
 clock pins included, at both corners with the routed parasitics. Insertion
@@ -807,6 +810,13 @@ tracks. Each lane buffer has a grid of its own over it (M5 0.216 um at
 1.08 um, M6 0.288 um at 2.16 um, M7 0.544 um at 2.4 um), so that its M4 pins
 reach M8 through short straps and many vias, where the core grid gave it one
 M5 strap of 0.12 um for each net.
+
+The macro grids have no halo. A macro grid's halo also keeps the core grid's
+vias from the rails to M5 out of it, and with a halo of 2 um the two rows of
+rails under the macro row had no via for the width of each macro. Fed only
+from the channels, they gave the worst drop of the second route on VDD
+(26.6 mV at the foot of the macro row) and of VSS (22.1 mV at the west end of
+the same rows); elsewhere the drop was 11.2 mV on VDD and 18.8 mV on VSS.
 
 Results by rail (worst drop, its location and the whole-die map) are kept in
 the run records, for the first route and for each grid since.

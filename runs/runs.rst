@@ -221,3 +221,43 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router and the sign-off checker; 0 deck markers beyond the stock classes
      - 63,766 (55%)
      - ``second_route.rst``
+   * - third route, placement
+     - 9cee5be
+     - placement
+     - -15.6
+     - -71.9
+     - not timed
+     - not run
+     - not run
+     - 63,118 (54%)
+     - ``third_route.rst``
+   * - third route, tree and repair
+     - 9cee5be
+     - clock tree
+     - +28.6
+     - 0.0
+     - +13.3 (8,769 hold buffers)
+     - not run
+     - not run
+     - 64,047 (55%)
+     - ``third_route.rst``
+   * - third route, global route
+     - 9cee5be
+     - global route
+     - +23.9
+     - 0.0
+     - +10.2
+     - 0
+     - not run
+     - 64,055 (55%)
+     - ``third_route.rst``
+   * - third route, detailed route, ECO and sign-off
+     - 9cee5be
+     - GDS, whole sign-off
+     - +15.3
+     - 0.0
+     - +5.3
+     - 0
+     - 0 from the router and the sign-off checker; 0 deck markers beyond the stock classes
+     - 64,066 (55%)
+     - ``third_route.rst``

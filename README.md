@@ -10,27 +10,31 @@ an 850 MHz core clock.
 
 ![routed layout](runs/layout.png)
 
-The design is not signed off. The second route (placed and routed by `make`
-with `FLOW_OUT=build/flow8` from the flow files of commit 3edc125, unchanged
-since, RTL with the parallel tag compare and 17 cache entries) and its whole
-`signoff run` in both modes at SS, TT and FF give 23 passing checks. Setup at
-SS (-8.2 ps on 5 endpoints), IR drop (3.79% VDD, 3.15% VSS), slew on 70
-`pbuf_in` pins and clock-pin slew at TT on 2 pins are open, each with a row
-in `signoff/pending`; the crossings and rebuilt rows of the first route now
-pass and were removed. Figures below come from that run unless a row names
-another (`runs/second_route.rst`).
+The design is not signed off. The third route (placed and routed by `make`
+into `build/flow` from a clean build folder, 8 threads, with the flow files of
+commit 9cee5be, RTL with the parallel tag compare and 17 cache entries) meets
+setup and hold in both modes at SS, TT and FF, the 3% IR-drop target on both
+rails and the clock-pin slew limit, with DRC and LVS clean. Its whole
+`signoff run` gives 25 passing checks. Open are slew over the Liberty limit on
+32 pins (row in `signoff/pending`) and the project's clock check, where
+core_clk's skew (85.1 ps) and insertion delay (358.8 ps) at SS exceed 80 and
+350 ps. Figures below come from that run unless a row names another
+(`runs/third_route.rst`). The flow has two changes since 9cee5be (no flop
+clocked early, electrical repair to 75% of the slew limit at global
+routing), whose run has not finished, so `make signoff` at a later commit
+builds a different tree and routes.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup, func SS / TT / FF, routed, extracted | 0 ps | -8.2 / +194.6 / +281.4 ps; 5 endpoints, TNS -29.5 ps at SS | `signoff run` (slack) |
-| setup, shift SS / TT / FF | 0 ps | +526.4 / +610.2 / +655.2 ps | `signoff run` (slack) |
-| hold, func and shift, SS / TT / FF | 0 ps | +11.9 / +10.2 / +5.7 ps | `signoff run` (slack) |
+| setup, func SS / TT / FF, routed, extracted | 0 ps | +15.3 / +186.5 / +259.0 ps; second route -8.2 ps at SS | `signoff run` (slack) |
+| setup, shift SS / TT / FF | 0 ps | +504.4 / +594.3 / +641.2 ps | `signoff run` (slack) |
+| hold, func and shift, SS / TT / FF | 0 ps | +22.5 / +15.9 / +5.3 ps | `signoff run` (slack) |
 | crossing bounds (Gray buses, status, resets) | 900 ps | met; no scan chain ends on a synchronizer's first stage | `signoff run` (crossings) |
-| skew per domain, SRAM pins included | 80 ps | core_clk 75.0 (SS), 60.8 (FF); lane clocks 23.9 at most | `make check-clock-tree` on the final database and SPEF |
-| insertion delay per domain | 350 ps | core_clk 330.2 (SS), 234.2 (FF); lane clocks 98.4 at most | `make check-clock-tree` |
-| clock-pin slew at TT | 60 ps | 65.3 ps on 2 of 8,706 pins | `signoff run` (clocks) |
+| skew per domain, SRAM pins included | 80 ps | **missed**: core_clk 85.1 (SS), 71.1 (FF), set by the useful skew of `u_dequeue.deq_room` (51.2 ps at SS without that one sink); lane clocks 26.8 at most | `make check-clock-tree` on the final database and SPEF |
+| insertion delay per domain | 350 ps | **missed**: core_clk 358.8 (SS) at the first `pbuf` stage in the north strip, 255.8 (FF); lane clocks 98.2 at most | `make check-clock-tree` |
+| clock-pin slew at TT | 60 ps | 49.7 ps, 0 of 8,706 pins over | `signoff run` (clocks) |
 | Gray buses, bit-to-bit spread / every bit | under 100 ps / 900 ps | passed (`build/checks/gray_bus.txt`) | `make check-gray-bus` |
 | sustained uniform throughput | 90% of peak | 95.02% | bench `workload` |
 | one-bank throughput | half of peak | 63.97% | bench `one_class` |
@@ -38,14 +42,14 @@ another (`runs/second_route.rst`).
 | relisting at full peak | 525,312 cycles | 515,322 cycles longest wait | `make bench-relist` |
 | cache occupancy | no allocation into a full cache; every entry used | peak 16 of 17, every entry allocated in cache_fill | `make bench-cache` |
 | lanes lock and deskew, under 16 words of skew, ±100 ppm | lock | locks and deskews at 15 words and independent offsets | bench `lanes`, `lane_limits` |
-| SLVT share | 28% | 8.60% of the logic cells | `make check-slvt` |
-| outline and starting utilization | 1.5 : 1, 53%, die goals of the limits | 422.820 x 281.880 um, 0.533 at the floorplan, 55% after routing | `make check-outline`, `signoff run` (goals) |
+| SLVT share | 28% | 8.24% of the logic cells | `make check-slvt` |
+| outline and starting utilization | 1.5 : 1, 53%, die goals of the limits | 422.820 x 281.880 um, 0.533 at the floorplan, 55% after routing (64,066 um2 with macros) | `make check-outline`, `signoff run` (goals) |
 | signals on M1 to M7 | M7 | M7 | `signoff run` (routing) |
-| static IR drop per rail | 3% | 3.79% VDD (26.6 mV), 3.15% VSS (22.1 mV); first route 11.6% and 14.7% | `signoff run` (ir) |
-| slew, capacitance, fanout | Liberty | 70 pins over 320 ps at SS on `pbuf_in` nets | `signoff run` (electrical) |
-| DRC | no class beyond a stock block's | passed; 230,667 markers in 20 stock classes not judged; 250 of 1,247 windows | `signoff run` (drc) |
+| static IR drop per rail | 3% | 1.61% VDD (11.3 mV at lane 2's buffer), 2.68% VSS (18.8 mV at lane 0's buffer); first route 11.6% and 14.7% | `signoff run` (ir) |
+| slew, capacitance, fanout | Liberty | **open**: 32 pins over 320 ps at SS (391 ps worst), long nets of repair buffers in the channels | `signoff run` (electrical) |
+| DRC | no class beyond a stock block's | passed; 232,151 markers in 18 stock classes not judged; 250 of 1,247 windows; 0 router violations | `signoff run` (drc) |
 | LVS | clean | passed (metal traced to the cells' pins; the kit has no device deck) | `signoff run` (lvs) |
-| power at TT, sustained workload | none | 175.3 mW | `signoff run` (power) |
+| power at TT, sustained workload | none | 177.4 mW | `signoff run` (power) |
 | cells | about 50,000 | 49,989 at synthesis (17 cache entries) | `signoff run` (size) |
 | scan chains | 600 flops, one domain each | 20 chains; flush passes, 578 shifts | `make check-scan-flush` |
 | coverage | 90% of lines and branches | passed | `signoff run` (coverage) |
@@ -87,7 +91,7 @@ power grid, scan, placement, clock tree, repair, global and detailed routing,
 the ECO stage, fill, extraction, GDS and the hand-off views), then runs the
 whole `signoff run` in both modes and the project's own checks (Gray buses,
 skew and insertion, SLVT share, outline, scan flush, four-state reset), each
-with the bad input that it must fail on. It takes about two hours. `make
+with the bad input that it must fail on. It takes about three and a half hours at 8 threads. `make
 model` runs the Murphi models (about five minutes).
 
 `make views` writes the hand-off views to `build/flow/views/`: GDS, abstract
@@ -111,19 +115,28 @@ and the cache went to 17 entries, each with its reason in the specification
 Closed: specification, interface, design review (with the review of the
 state-pipeline change, no failing case), reference model and Murphi models;
 the RTL at full size and a twelve-run bench from the specification, with
-coverage and all mutants caught; equivalence, crossings, scan flush, skew,
-insertion delay, Gray buses, SLVT share, outline goals, DRC, LVS, routing and
-hold at every corner; the flow from synthesis to GDS and the hand-off views.
+coverage and all mutants caught; equivalence, crossings, scan flush, Gray
+buses, SLVT share, outline goals, DRC, LVS, routing; setup and hold in both
+modes at every corner; static IR drop on both rails; clock-pin slew; the flow
+from synthesis to GDS with the ECO repair on the routed database, and the
+hand-off views.
 
-Open (rows in `signoff/pending`):
+Open:
 
-- setup on core_clk, -8.2 ps at SS on 5 endpoints after one ECO round (from
-  -32.9 ps on the first route); the ECO's estimate of the nets it changed was
-  14 ps optimistic, and a second round is the next step;
-- slew on 70 `pbuf_in` pins: the first `pbuf` stage was placed in the south
-  strip, because membership of a placement region alone does not hold cells
-  (a group on the region is needed);
-- static IR drop 3.79% on VDD and 3.15% on VSS, against 3%, after the grid
-  redesign (from 11.6% and 14.7%);
-- clock-pin slew at TT, 65.3 ps on 2 pins of the first `pbuf` stage, against
-  60 ps.
+- slew over the 320 ps Liberty limit on 32 pins at SS (row in
+  `signoff/pending`). They are long nets of repair buffers up the channels
+  and one scan input, where electrical repair at global routing met the
+  limit on its estimate and the extraction came out up to 22% higher. The
+  flow now repairs to 75% of the limit at global routing; that run (the
+  fourth route) has not finished.
+- core_clk skew (85.1 ps) and insertion delay (358.8 ps) at SS, against 80
+  and 350 ps, by the project's clock check. The skew is set by the one flop
+  that was clocked 60.6 ps early for useful skew (`u_dequeue.deq_room`);
+  without it the spread is 51.2 ps, and the flow no longer clocks it early.
+  The latest sinks are the first `pbuf` stage's flops, which the placement
+  fences now hold in the north strip, on the taps at the top of the spines.
+  The tree came out 14 ps faster than its placement estimate there, against
+  26 ps on the second route, so the insertion target of the tree stage is
+  too high for this placement.
+
+The release (`signoff run --release`, tag `v1.0`) waits for these items.
