@@ -73,13 +73,14 @@ export CLOCK_TRIM_CELL = BUFx2_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 50
 # Latest leaf mean that balancing may aim for at the slow corner, estimated
-# from placement with the 5% derate. The routed tree came out about 30 ps
-# faster than this estimate, so it stays clear of the 350 ps insertion limit.
+# from placement with the 5% derate. The second route's latest sinks came out
+# 26 ps faster than this estimate, the third route's (the first pbuf stage in
+# the north strip) only 14 ps, at 358.8 ps against the 350 ps limit.
 export CLOCK_INSERTION_TARGET = 370
-# Useful skew: u_dequeue.deq_room launches the worst paths of the tree stage
-# (-22 ps into the state and pointer banks) and has 140 ps of setup slack at
-# its own input, so it is clocked from above its leaf.
-export CLOCK_EARLY_FLOPS = u_dequeue.deq_room$$_SDFF_PN0_
+# Flops clocked early for useful skew, by name. None: on the third route
+# u_dequeue.deq_room, clocked 60.6 ps ahead of its leaf, was the earliest sink
+# by 34 ps and alone took the domain's skew to 85.1 ps against 80 ps.
+export CLOCK_EARLY_FLOPS =
 
 # Bank clocks at global routing. The spines to the state and pointer banks
 # (columns 0 to 3) came out 35 to 50 ps faster than their placement estimate
@@ -99,6 +100,9 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # routes, so repair at global routing keeps most of that back.
 export GRT_SETUP_MARGIN = 25
 export GRT_HOLD_MARGIN = 10
+# Extracted slew on long channel nets came out up to 22% over the 320 ps limit
+# that electrical repair at global routing had met, so it repairs to 75% of it.
+export GRT_SLEW_MARGIN = 25
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ECO on the routed design, with extracted parasitics. The second route's
