@@ -99,7 +99,19 @@ LEF with its supply pins checked, Liberty models in functional mode at SS, TT
 and FF and in shift mode at SS and FF (each corner in a session of its own),
 netlist, SPEF, self-contained constraints for both modes (generated from
 `constraints/` and checked against them), the pin order and the Gray-bus
-report. `doc/integration.rst` describes them for chip integration.
+report. `doc/integration.rst` describes them for chip integration. The views
+of the third route, as `make views` built them from its final database:
+
+| View | File | Size | Use |
+|---|---|---|---|
+| layout | `sedge_iqm.gds` | 110.6 MB | the block's GDS; the SRAM cells are empty (the 32x46 register file has no layout in the kit, and the fake SRAMs none) |
+| abstract | `sedge_iqm.lef` | 242 kB | outline, pins, obstructions by layer, supply pins on the M9 straps |
+| netlist | `sedge_iqm.v` | 7.5 MB | gate-level netlist without fill and taps |
+| parasitics | `sedge_iqm_slow.spef`, `_typical`, `_fast` | 111.3 MB each | one extraction (the kit has one set of RC rules) |
+| constraints | `sedge_iqm_func.sdc`, `sedge_iqm_shift.sdc` | 19.8 kB, 17.5 kB | self-contained, functional mode with `scan_en` and `test_mode` at 0 |
+| timing models | `sedge_iqm_func_{slow,typical,fast}.lib`, `sedge_iqm_shift_{slow,fast}.lib` | 1.24 MB each | port setup and hold, clock to output, insertion delay |
+| pin order | `pin_order.cfg` | 1.4 kB | the pin order that the floorplan placed |
+| Gray buses | `gray_bus.txt` | 8.1 kB | spread and arrival of each Gray bus, passed |
 
 All results go to `build/`, which may be a link to a cache folder.
 
