@@ -261,3 +261,23 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router and the sign-off checker; 0 deck markers beyond the stock classes
      - 64,066 (55%)
      - ``third_route.rst``
+   * - fourth route, global route
+     - be44a5a
+     - global route
+     - +25.1
+     - 0.0
+     - +10.3
+     - 0
+     - not run
+     - 64,065 (55%)
+     - ``fourth_route.rst``
+   * - fourth route, detailed route
+     - be44a5a
+     - detailed route, extracted
+     - -0.5
+     - -0.5
+     - -18.4 (before the ECO)
+     - 0
+     - 0 from the router
+     - 64,065 (55%)
+     - ``fourth_route.rst``

@@ -250,8 +250,9 @@ What was not done
 -----------------
 
 The fourth route, from the tree stage with the two flow changes above (no
-early flop, repair to 75% of the slew limit at global routing), was started
-on this placement and had not finished when this record was written. The
+early flop, repair to 75% of the slew limit at global routing), has its own
+record: its skew is within the limit, and the slew margin did not clear the
+long nets. The
 insertion delay has no fix in the flow yet: it needs the north strip's taps
 made faster (fewer levels under the spine's top stage) or the tree's target
 taken from routed parasitics. The whole-die IR maps are in the sign-off's

@@ -139,16 +139,18 @@ Open:
   `signoff/pending`). They are long nets of repair buffers up the channels
   and one scan input, where electrical repair at global routing met the
   limit on its estimate and the extraction came out up to 22% higher. The
-  flow now repairs to 75% of the limit at global routing; that run (the
-  fourth route) has not finished.
+  fourth route repaired to 75% of the limit at global routing and still has
+  18 of them (386 ps worst) after detailed routing, so a wire-length limit on
+  repair is the next step (`runs/fourth_route.rst`).
 - core_clk skew (85.1 ps) and insertion delay (358.8 ps) at SS, against 80
   and 350 ps, by the project's clock check. The skew is set by the one flop
   that was clocked 60.6 ps early for useful skew (`u_dequeue.deq_room`);
-  without it the spread is 51.2 ps, and the flow no longer clocks it early.
+  without it the spread is 51.2 ps, and the flow no longer clocks it early
+  (56.4 ps on the fourth route after detailed routing).
   The latest sinks are the first `pbuf` stage's flops, which the placement
   fences now hold in the north strip, on the taps at the top of the spines.
   The tree came out 14 ps faster than its placement estimate there, against
   26 ps on the second route, so the insertion target of the tree stage is
-  too high for this placement.
+  too high for this placement (363.0 ps on the fourth route).
 
 The release (`signoff run --release`, tag `v1.0`) waits for these items.
