@@ -21,8 +21,9 @@ core_clk's skew (85.1 ps) and insertion delay (358.8 ps) at SS exceed 80 and
 350 ps. Figures below come from that run unless a row names another
 (`runs/third_route.rst`). The flow has two changes since 9cee5be (no flop
 clocked early, electrical repair to 75% of the slew limit at global
-routing), whose run has not finished, so `make signoff` at a later commit
-builds a different tree and routes.
+routing). Their run, the fourth route, was read to detailed routing only
+(`runs/fourth_route.rst`), and `make signoff` at a later commit builds that
+flow, so its figures differ from these.
 
 ## Targets and results
 
