@@ -43,6 +43,11 @@ database with the extraction that the ECO stage makes before its repair.
      - -0.5 / -0.5, 1 endpoint
      - -18.4
      - 64,065 (55%)
+   * - ECO and final
+     - extracted
+     - +15.3 / 0
+     - +2.7
+     - -
 
 Global routing had no overflow (9.69% of the resources). Detailed routing
 converged to 0 violations in five iterations (22,317, 3,901, 3,069, 82, 0),
@@ -67,5 +72,8 @@ channels. So these nets' slew on the global routes' estimate lies more than
 the wire length that repair leaves unbuffered does not depend on that
 estimate, and is the next step.
 
-Not done in this session: the ECO stage, the final stage, the views and the
-whole sign-off of this run had not finished when this record was written.
+The ECO stage resized 5 cells, swapped pins on 7 and inserted 32 hold
+buffers (its estimate +20.1 ps setup, +5.3 ps hold), and the final stage's
+extraction gave +15.3 ps setup at SS and +2.7 ps hold at FF in the flow's own
+timing. Not done in this session: the views and the whole sign-off of this
+run.

@@ -281,3 +281,13 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router
      - 64,065 (55%)
      - ``fourth_route.rst``
+   * - fourth route, ECO and final
+     - be44a5a
+     - final database, no sign-off
+     - +15.3
+     - 0.0
+     - +2.7
+     - 0
+     - 0 from the router
+     - 64,065 (55%)
+     - ``fourth_route.rst``
