@@ -89,7 +89,8 @@ export CLOCK_EARLY_FLOPS =
 # pointer banks over +200 ps. Slack in and out evens out about 10 ps under
 # the register sinks' mean, so these drivers are brought there on the global
 # routes. The descriptor banks' paths were not read for this and stay as the
-# tree left them.
+# tree left them. On the third route the global routes showed no bank early,
+# while the extraction did, so this step added nothing there.
 export CLOCK_BANK_DRIVERS = clock_banks0 clock_banks1 clock_banks2 clock_banks3
 export CLOCK_BANK_OFFSET = -10
 export CLOCK_INSERTION_LIMIT = 350
@@ -101,7 +102,9 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export GRT_SETUP_MARGIN = 25
 export GRT_HOLD_MARGIN = 10
 # Extracted slew on long channel nets came out up to 22% over the 320 ps limit
-# that electrical repair at global routing had met, so it repairs to 75% of it.
+# that electrical repair at global routing had met, so it repairs to 75% of
+# it. On the fourth route 18 of those pins stayed over (386 ps), so their
+# estimate lies further off and this margin alone does not reach them.
 export GRT_SLEW_MARGIN = 25
 export DETAILED_ROUTE_END_ITERATION = 64
 
