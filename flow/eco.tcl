@@ -1,5 +1,6 @@
 # Last repair on the routed design, with extracted parasitics, as an ECO:
-# only new and resized cells move, and only the nets that they touch are
+# only new and resized cells move, and only the nets that they touch, and
+# nets whose wires would stop the router (flow/eco_split_pins.py), are
 # routed again
 
 set ::clock_tree_built 1
@@ -42,6 +43,7 @@ proc net_pins {net} {
 }
 foreach net [$block getNets] {
   set before_net([$net getName]) [net_pins $net]
+  set had_wire([$net getName]) [expr {[$net getWire] ne "NULL"}]
 }
 
 # Setup is repaired by sizing, threshold swaps and pin swaps only. The
@@ -79,8 +81,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net whose pins changed or moved go, so that the router
-# takes them again.
+# The resizer removes the wires of the nets that it changes. Wires of every
+# other net whose pins changed or moved go here, so that the router takes
+# them again.
+set by_repair 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[info exists had_wire($name)] && $had_wire($name) && [$net getWire] eq "NULL"} {
+    incr by_repair
+  }
+}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -101,7 +111,34 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: [dict size $touched] cells new, resized or moved; wires of $rerouted nets removed"
+
+# Wires split on a gcell line inside a pin, with no access point of the pin
+# across that line, stop the router when it routes that worker again
+# (DRT-1231; flow/eco_split_pins.py says how). Those nets are routed again
+# from their global routes.
+set split_list $flow_out/reports/11_eco_split_pins.txt
+puts [exec openroad -python -no_init flow/eco_split_pins.py $flow_out/10_route.odb $split_list 2>@1]
+if {![file isfile $split_list]} {
+  error "eco: flow/eco_split_pins.py wrote no list"
+}
+set split 0
+set list_file [open $split_list]
+foreach line [split [read $list_file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set name [lindex [split $line "\t"] 0]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: split net $name is not in the design"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr split
+  }
+}
+close $list_file
+puts "eco: [dict size $touched] cells new, resized or moved; wires removed: $by_repair nets by the repair, $rerouted nets whose pins moved, $split nets split on a gcell line inside a pin"
 if {![dict size $touched]} {
   puts "eco: the repair changed nothing, the routed design passes unchanged"
   file copy -force $flow_out/10_route.odb $flow_out/11_eco.odb
