@@ -63,7 +63,7 @@ $(FLOW_OUT)/9_grt.odb: $(FLOW_OUT)/8_repair.odb flow/grt.tcl flow/clock_balance.
 $(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_grt.odb flow/route.tcl
 	$(FLOW_STAGE) STAGE=10_route SCRIPT=flow/route.tcl
 
-$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc
+$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_split_pins.py constraints/func.sdc
 	$(FLOW_STAGE) STAGE=11_eco_extract SCRIPT=flow/eco_extract.tcl
 	$(FLOW_STAGE) STAGE=11_eco SCRIPT=flow/eco.tcl
 
