@@ -921,9 +921,9 @@ simulation repeat many times:
   in 64 (524,288 cycles) plus 1,024 cycles behind a full ready FIFO, and the
   run prints ``FIGURE relist_wait_cycles``. The traffic uses few queues
   because the scan waits while the ready FIFO is full, which the ports do not
-  show. On the RTL with one spare cache entry, 88 of 600 queues were left
-  unlisted, the traffic ran at 96.20% of peak, and the longest wait was
-  515,322 cycles against the bound of 525,312. The run takes about 53 s.
+  show. On the release commit's RTL, 88 of 600 queues were left unlisted,
+  the traffic ran at 96.15% of peak, and the longest wait was 516,422
+  cycles against the bound of 525,312. The run takes about 47 s.
 - ``make bench-gates`` runs smoke and latency on the final netlist
   (``GATE_NETLIST``, by default ``build/flow/12_final.v``) from three random
   starts (``+verilator+rand+reset+2``), with the kit's cell models renamed

@@ -260,11 +260,56 @@ The ECO stage's repair, on that extraction, resized 67 cells (13 up, 54 to
 a faster threshold), swapped pins on 42 and inserted 3 hold buffers; its own
 estimate was +14.8 ps setup at SS (short of its 20 ps margin, ``RSZ-0062``,
 one endpoint at state bank 1's address) and +5.6 ps hold at FF. Its log
-says "wires of 0 nets removed" for 65 changed cells, as on the third and
+said "wires of 0 nets removed" for 65 changed cells, as on the third and
 fourth routes (171 and 186 cells), although the changed nets were routed
-again there (the third route's DRC and LVS passed): the global router's
-incremental mode appears to have taken those wires already, which was not
-read further, so the count does not say what it claims.
+again there (the third route's DRC and LVS passed).
+
+Why the count was 0. A probe session that ran the ECO stage's steps one by
+one on this database and counted the nets with a wire after each found
+66,065 after loading, after the incremental global route was started, after
+the placement estimate and after the SPEF was read; 65,834 after the setup
+repair and 65,831 after the hold repair. The resizer itself removes the
+wires of the nets that it changes, so the stage's own loop found none left
+to remove. The stage's log now gives both counts.
+
+ECO stopped by the router
+-------------------------
+
+The ECO stage was run to its end on this database (commit 5193b8d): its
+detailed routing went from 983 violations after the first iteration to 270
+after the second, then stopped at the start of the third with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_passthru.north_stage\[43\]$_DFF_P_/SI does not have access point
+
+That flop was not touched by the repair, nor was its scan-input net
+(``net24059``, from ``hold24081``). Its SI pin is an M2 shape from x =
+116.729 to 116.852 um; its preferred access point is at x = 116.757 um, and
+the pin's other M2 tracks at 116.793 and 116.829 um. The net's M2 wire runs
+from 116.829 um off the pin's east end to a via at 116.901 um, and is split
+at 116.850 um, which is a gcell line (570 nm grid): the router cuts wires at
+the edges of its workers, which lie on gcell lines. The router takes a pin
+into a worker when a wire of its net in that worker touches the pin, and
+stops when none of the pin's access points lies inside the worker
+(``FlexDRWorker::initNet_term_helper`` in the router's source). The worker
+east of 116.850 um holds 2 nm of the pin and the wire's east part, and none
+of its access points. Why the stage's own detailed routing did not stop
+there was not read; the ECO's iterations went over the whole die again, on
+the same gcell lines.
+
+Fix (``flow/eco_split_pins.py``, called by the ECO stage): on the routed
+database, every net whose wire has a segment ending on a gcell line inside
+one of its pins, with no preferred access point of that pin across the line,
+loses its wire before the ECO's detailed routing, so that the router routes
+it again from its global route. On this database it lists 24 nets, the
+scan-input net above among them (scan inputs and enables, a few data
+inputs); a rule without the split (any wire over a pin across a gcell line)
+gave 16,671 nets, and with the pin's wire widths 34,736, so the split is
+what sets these 24 apart. The finder reads only preferred access points
+(the Python binding gives no list of a pin's other points), so a pin that
+has another point across the line is listed too; that only routes a net
+again.
 
 ``fifth_placement_units.png`` is the placement stage's picture of this run
 (``flow/picture.tcl``, copied from ``build/flow_d/reports/6_place_units.png``):
@@ -298,7 +343,5 @@ are added here):
    core_clk           -6.3        -27.5        10     (setup, SS)
    core_clk           -3.3         -3.3         1     (hold, FF)
 
-Not done in this session: the ECO stage's detailed routing and the final
-stage of this run (the ECO was stopped while routing), its views and the
-whole sign-off. These figures are the flow's and the project's own
-checks', not the sign-off's.
+The run of record goes on from here in the release run (``release.rst``),
+whose stages up to detailed routing give this run's databases again.

@@ -341,3 +341,23 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router
      - 64,339 (55%)
      - ``fifth_route.rst``
+   * - release run, detailed route (equal to the fifth route's)
+     - f72bbb5
+     - detailed route, extracted
+     - -6.3
+     - -27.5
+     - -3.3 (before the ECO)
+     - 0
+     - 0 from the router
+     - 64,339 (55%), the fifth route's
+     - ``release.rst``
+   * - release run, ECO, final and sign-off
+     - 04823f7 from the ECO stage on
+     - GDS, views, whole ``signoff run``
+     - +7.6
+     - 0
+     - +5.9
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 8,970 of cells and 54,951 of macros, the sign-off's count (55.4%)
+     - ``release.rst``

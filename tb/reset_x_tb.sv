@@ -15,7 +15,7 @@ module reset_x_tb;
   logic         deq_valid;
   logic [63:0]  deq_desc;
   logic [575:0] pbuf_out;
-  logic [15:0]  scan_out;
+  logic [19:0]  scan_out;
 
   sedge_iqm dut (
     .core_clk   (core_clk),
@@ -45,7 +45,7 @@ module reset_x_tb;
     .pbuf_out   (pbuf_out),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
-    .scan_in    (16'h0),
+    .scan_in    (20'h0),
     .scan_out   (scan_out)
   );
 
