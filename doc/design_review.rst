@@ -145,3 +145,116 @@ counts (no synthesis or timing run was made for this review), the pipeline
 model and the bench (read, not run), initialization and resets in mid-traffic
 (the simulation starts once, after initialization), and whether the inputs of
 the retirement mask from other units come straight from flops.
+
+LATE_GRANTS counter (release 1.1)
+---------------------------------
+
+This change adds the LATE_GRANTS counter at 0x10A. The plan takes the event
+from ``iqm_credit`` (a GRANT whose request-outstanding flag is clear), registers
+it once in ``iqm_state_pipe`` as ``late_grant`` and counts it in ``iqm_config``
+as counter 10. We reviewed it against the requirements and the specification's
+Queue state, Operations, Stages, Cache and bypass, Issue arbiter, Scan, Late
+grants, Requests and Releases sections. We also checked the interface
+document's grant and request rule, its register table and QUEUE_* paragraph,
+and "Where requests meet". The release 1.0 RTL of ``iqm_credit``,
+``iqm_state_pipe``, ``iqm_config``, ``iqm_request_gen``, ``sedge_iqm`` and the
+decode and FIFO of ``iqm_link_rx`` was read against them.
+
+The planned event and its single register count every case below correctly.
+Two faults were found, and one rule needs clearer wording. L1 is a release
+1.0 fault in the read path, which the LATE_GRANTS reads make more frequent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1. A configuration read whose U stage merges with the charge of the QUEUE_SELECT queue loses that charge's request word. A configuration access works on the QUEUE_SELECT queue, so it merges with that queue's charge, and the merged update makes the charge's request at U on the U stage's request lane. The read answer is made at the same U and reaches the balance stage of ``iqm_request_gen`` in the same cycle on the same lane, where it takes the only slot. The queue's flag is then set with no request sent, so it waits one to two scan passes for the retry. The hazards run reads next to a charge of a queue that is not QUEUE_SELECT, so the charge there is alone and its request goes on its own lane.
+     - medium
+     - Specification, under Requests: "When a configuration access merges with a charge, the charge's request is made on the charge's own lane, so it and the read answer enter the request FIFO in the same cycle, the answer first." This needs an RTL change in ``iqm_state_pipe``, which the Releases section must then name, or else the loss must be listed as a limitation of both releases. Outcome: listed as a known fault of both releases under Requests in the specification, and not fixed in release 1.1, which changes only the counter.
+     - Nothing in the bench yet. A hazards case with QUEUE_SELECT set to the dequeued queue and a read at offsets 0 to 4 around its charge is needed. The review harness below shows it.
+   * - L2. The interface document does not say what the count is when a grant to a queue with no request outstanding meets an enqueue, charge, resume or scan visit of the same queue that makes a request. The block chooses that order, so the count depends on it. Take a queue with 100 bytes, two descriptors, one of them dequeued (charge of more than 100 bytes due), and an unasked grant of 5,000 bytes. If the grant's U stage comes one slot before the charge, or merges with it, the grant finds the flag clear and is counted, and the charge sends no request. If the grant comes two or more slots after the charge, the charge has sent a request and set the flag, so the grant is not counted.
+     - medium
+     - Interface document, a row in "Where requests meet". Requests: "Grant to a queue with no request outstanding, and an enqueue, charge, resume or scan visit of that queue that makes a request". Outcome: "The order is free. If the grant is applied first, it is counted in LATE_GRANTS, and the other update makes its request only if the queue still needs one. If the other update is applied first, its request is sent and the grant is not counted. A grant is counted exactly when no request of its queue was made since the queue's previous grant was applied, including a request made by that grant's own update." The specification's Late grants section should give the charge example as above. Outcome: the row and the example are in both documents.
+     - Review harness (grant placed 0 to 13 cycles after the enqueues: counted at the two placements before or at the charge, not counted after it). The bench must accept both outcomes, or take the order from the request words.
+   * - L3. The interface paragraph after the register table says that a read of LATE_GRANTS "counts every grant cell that came before the read cell", but it counts only the late ones. Neither document says whether a negative grant or a grant of zero credit counts. The plan counts every GRANT whose flag is clear, whatever its credit.
+     - low
+     - Interface document: "From release 1.1, a read of LATE_GRANTS counts every late grant among the cells before the read cell, and a write to it clears the count of every cell before the write and none after it. Every grant counts, whatever the sign or size of its credit, a negative grant that takes back credit included." Outcome: the interface document has this wording.
+     - Review harness (negative and zero grants in the random phases). The bench must send negative and zero grants to a queue with no request outstanding.
+
+We worked these cases cycle by cycle through the specification and the RTL.
+The last column names what ran them. "Review harness" is a Verilator
+simulation written for this review and not kept in the repository. It joins
+``iqm_state_pipe`` with 17 entries, ``iqm_config`` and ``iqm_request_gen`` with
+the planned change applied to copies of them. The link-operation FIFO, the
+enqueue head, the ready FIFO and the descriptor store are stubs. Its reference
+rebuilds each queue's flag from the U-stage grant and the request strobes
+alone, not from the cache data path, and checks every LATE_GRANTS answer
+against the count of late grants in U order since the last write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - Two grants to one queue in consecutive slots, the first answering a request
+     - The second takes the previous U result through the bypass, finds the flag clear and is counted. The pair counts one.
+     - Review harness (directed after a retry, and 61 to 73 such pairs in each random run). A mutant that took the flag from the entry before the previous update failed it.
+   * - The same, when the first grant leaves the balance at or below zero with a descriptor queued
+     - The first grant's update sends a request and sets the flag again, so the second is not counted and the pair counts none.
+     - Review harness (directed, a grant of -100 bytes after a retry)
+   * - Grant after a cache hit, and grant after a bank read
+     - The flag comes from the cache entry or the bank row that U uses for the update.
+     - Review harness (about 17,000 late grants from the cache and 67,000 from the banks in each run, with the cache retiring under a wide spread of queues)
+   * - Charge merged into the grant's U stage
+     - The flag is read before the operation and the charge, and the grant is counted when it is clear. A request made by the merged charge sets the flag for the next grant.
+     - Review harness (about 1,350 merged late grants in each run)
+   * - Charge alone at C, then a grant to the queue in a later slot
+     - The charge writes the cache entry at the end of its cycle, and U reads the entry after it, so a request made by the charge keeps the grant from being counted. See L2 for the order.
+     - Review harness (grant placements 2 to 13 cycles after the enqueues)
+   * - Retry by the scan before the grant, and the grant before the scan
+     - A retry keeps the flag set, so the first grant after it is not counted, and a second grant through the bypass is. If the grant comes first, the scan finds the flag clear and sends no retry.
+     - Review harness (retry then one grant, and retry then two). The grant before the scan was read in the RTL, not run.
+   * - Grants during initialization, and grants dropped at the link
+     - ``iqm_link_rx`` pushes an operation only when ``init_done`` is set, the same flag that lets the arbiter issue. A grant dropped for its CRC, a full FIFO or initialization never reaches U.
+     - RTL read, not run (the harness has no link receive)
+   * - Slot that issues nothing
+     - U loads the scan candidate's results, but ``update_grant`` is low, so no event is made.
+     - RTL read
+   * - Read of LATE_GRANTS in the slot after a grant, and two slots after
+     - A grant in U at t pulses ``late_grant`` in t + 1 and is counted at the end of t + 1. A read in U at t + 1 selects its data in t + 2 and sees the grant. The single register has no slack: a second stage makes the read in t + 1 miss it.
+     - Review harness (in each run about 16,000 reads or writes of LATE_GRANTS one slot after a grant and 11,500 two slots after). A mutant with the event registered twice failed it.
+   * - Clearing write in the slot after a grant, and a grant in the slot after a write
+     - A write in U at t + 1 clears at the end of t + 1 and wins over the pulse of the grant at t, as link order asks. A grant right after a write is counted at the end of t + 2, after the clear.
+     - Review harness (directed, and random writes)
+   * - Counter at 65,535, with a clear in the cycle that counts an event
+     - 65,540 unasked grants leave it at 65,535. A grant followed by a clearing write in the next slot then reads zero.
+     - Review harness (directed)
+   * - Core reset in mid-count
+     - The counter and the ``late_grant`` flop clear in reset, as RETRIES does, and no grant issues until initialization ends.
+     - Review harness (one core reset in a random run, counter zero after it). A pulse pending at the reset was read in the RTL, not run.
+   * - Read of LATE_GRANTS merged with a charge of the QUEUE_SELECT queue
+     - The count is right, but the charge's request word is lost (L1).
+     - Review harness (37 lost words in nine runs without the reset. In each of them the words made less the words sent equalled the number of these merges.)
+
+Nine random runs of about 470,000 cycles each (seeds 1 to 9) passed every
+LATE_GRANTS check, with about 43,000 reads each. Each run had about 197,000
+grants and 156,000 late ones. Most of them came from the directed run of
+65,540 grants to one queue through the bypass. Both mutants failed on seed 1,
+one with 775 wrong reads and the other with 14,558. The same nine seeds were
+run again without the core reset and with a 200-cycle drain at the end, to
+count request words against the words sent, and they also passed every
+LATE_GRANTS check.
+
+Not checked: the bench, the Python reference model and the two Murphi models
+were read, not run, and none of them yet has the counter. The protocol models
+leave out configuration operations, so they cannot show L1. The harness stubs
+link receive, lanes, the descriptor store and the ready FIFO. It does not
+follow the valid/ready rule at the enqueue head. No synthesis, timing or gate
+simulation of the event path was made. The integration notes and the
+engineering change flow for release 1.1 were not read.

@@ -330,8 +330,10 @@ A cell whose CRC fails is dropped and counted, and no operation issues from
 it. A lost grant is recovered by the request timeout, but the block cannot
 recover a lost resume, so the flow-control source must repeat a queue's pause
 or resume state from time to time. A grant that arrives with no request
-outstanding (a late answer to a repeated request) is applied as any other
-grant. A cell of types 5 to 15 with a good CRC is dropped and counted. Each cell
+outstanding (a late answer to a repeated request, or a grant sent unasked) is
+applied as any other grant. From release 1.1 such a grant is also counted in
+LATE_GRANTS, so that the scheduler can tune its request timeout from how often
+its answers arrive late; release 1.0 applies it without counting it. A cell of types 5 to 15 with a good CRC is dropped and counted. Each cell
 gives at most one operation.
 
 Configuration and link cells
@@ -443,13 +445,22 @@ of any value.
      - counter
      - 0
      - descriptor next-pointer parity failures
+   * - 0x10A
+     - LATE_GRANTS
+     - counter (release 1.1)
+     - 0
+     - grants applied to a queue with no request outstanding: a late answer to a repeated request, or a grant sent unasked. On release 1.0 the address is unused and reads zero.
 
 The reset values of REQ_THRESHOLD and REQ_SIZE are the same for every class:
 ON 4, OFF 1, a minimum request of 12,000 bytes (eight packets of 1,500 bytes)
 and a backlog shift of 11 (2,048 bytes a descriptor).
 
 QUEUE_BALANCE and QUEUE_STATE are read through the state pipeline, so they
-give the queue's state after every operation that came before the read cell.
+give the queue's state after every operation that came before the read cell. From
+release 1.1, a read of LATE_GRANTS likewise counts every late grant among the
+cells before the read cell, and a write to it clears the count of every cell
+before the write and none after it. Every grant counts whatever the sign or
+size of its credit, a negative grant that takes back credit included.
 
 Where requests meet
 -------------------
@@ -471,6 +482,8 @@ Where requests meet
      - As a pause, and a request follows at once.
    * - Two grants to one queue in consecutive cycles
      - Both apply. The second sees the first (requirement 7).
+   * - Grant to a queue with no request outstanding, and an enqueue, charge, resume or scan visit of that queue that makes a request
+     - The order is the block's. If the grant is applied first, it is counted in LATE_GRANTS (release 1.1), and the other update makes its request only if the queue still needs one. If the other update is applied first, its request is sent and the grant is not counted. A grant is counted exactly when no request of its queue was made since the queue's previous grant was applied.
    * - Configuration write then read of one register in later cells
      - The read returns the written value.
    * - Configuration write to a threshold while traffic runs

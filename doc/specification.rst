@@ -490,6 +490,68 @@ sent again with the retry bit and aged is cleared; if a request is outstanding
 and the queue is not aged, aged is set; if the queue is eligible and not
 listed, it is listed. So a deferred listing waits at most one scan pass.
 
+Late grants (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the LATE_GRANTS counter of the interface document, at
+counter address 0x10A. Release 1.0 has no such counter: there the address is
+unused and reads zero, and a late grant is applied without being counted. In
+both releases such a grant is applied as any other.
+
+The event is a GRANT in its U stage whose request-outstanding flag (bit 36 of
+the state entry) is clear. The flag is the one that the U stage's credit
+engine (``iqm_credit``) reads for its own decision, from the newest copy of
+the entry given by Cache and bypass: the bypass from the previous cycle's U
+stage first, then the cache entry, then the banks. The credit engine gives
+the event itself, beside its other outputs, so the count always agrees with
+the state that the grant was applied to. In particular:
+
+- Two grants to one queue in consecutive slots, the first answering an
+  outstanding request: the first finds the flag set and clears it, the second
+  takes the entry through the bypass, finds the flag clear and is counted. The
+  pair counts one. If the first grant leaves the balance at or below zero with
+  a descriptor queued, a new request is sent at once and the flag is set again,
+  so the second grant is not late and the pair counts none.
+- A grant to a queue that never sent a request counts one, and a grant that
+  follows it counts one more.
+- A SCAN visit that sends a request again (a retry) keeps the flag set. The
+  first grant after it is not late, whichever of the two requests it answers.
+  A second grant for the same deficit, arriving after the first has cleared
+  the flag, is late, unless the first left the balance at or below zero with
+  a descriptor queued and so set the flag again.
+- A charge merged into the grant's U stage does not change the flag before
+  the grant reads it. A charge alone at C writes the cache at the end of its
+  cycle, so a request that it makes keeps a later grant from being counted.
+  For example, a queue with 100 bytes of balance and two descriptors, one of
+  them dequeued, gets an unasked grant of 5,000 bytes. If the grant's U stage
+  comes one slot before the charge or merges with it, the grant counts. If it
+  comes two or more slots after, the charge has already sent a request and
+  the grant does not count. Enqueues, resumes and scan visits race a grant in
+  the same way, and the interface document gives the outcome.
+- A grant dropped at the link (CRC, full link-operation FIFO, initialization)
+  never reaches U and is not counted.
+
+The event is registered once (``u_state_pipe.late_grant``) before it reaches
+the counter, in the same way as the RETRIES event, so that the flag's path,
+which comes late in U through the cache select, does not also feed the
+counter's increment. A grant whose U stage is cycle t is therefore counted at
+the end of cycle t + 1. The order of reads and writes on the link still holds:
+
+- A configuration read selects its data in the cycle after its U stage, from
+  the counters as they stand at the start of that cycle. A read cell after the
+  grant cell has its U stage at t + 1 or later, selects at t + 2 or later, and
+  sees the grant counted.
+- A write to LATE_GRANTS clears it at the end of its U stage, and wins over an
+  event counted in the same cycle. A write whose U stage is t + 1, right after
+  the grant, clears that grant's event as well, as link order asks (the grant
+  came before the write). A grant right after a write (U stages t and t + 1)
+  is counted at the end of t + 2, after the clear.
+
+So a read gives the number of late grants between the last write to
+LATE_GRANTS (or the core reset) and the read, in link order, held at 65,535
+when there are more. A read and a grant never share a U stage, since each
+slot issues one operation.
+
 Requests
 --------
 
@@ -497,6 +559,17 @@ A configuration read is answered from registers sampled at its U stage and
 reaches the request FIFO two cycles later. Requests take the same extra
 cycle, through an input stage of ``iqm_request_gen``, so words still leave in
 the order made. A counter read includes an event of its own U cycle.
+
+Known fault, in releases 1.0 and 1.1: when a configuration read merges in U
+with the charge of the queue that QUEUE_SELECT names, and that charge makes a
+request, the request word is lost. The merged update puts its request on the
+request generator's first lane, and the read answer reaches the same stage in
+the same cycle and takes its place. The queue's request-outstanding flag stays
+set, so the scan sends the request again as a retry after one to two scan
+passes. No run of the bench places a read beside a charge of the selected
+queue. The fault was found by the review of release 1.1 (Sedge-IQM design
+review, LATE_GRANTS counter), and release 1.1 leaves it, since it changes
+only the counter.
 
 ``iqm_request_gen`` turns request decisions from U and C (up to two a cycle)
 into request words, and merges configuration read data, through a 16-entry
@@ -881,6 +954,8 @@ interface document and this one, and has these runs:
      - ``creq_ready`` held low, all descriptors in use
    * - limits_link
      - full ready FIFO, grant bursts at link rate to one bank, a lost grant and its retry, balance saturation, and deferred listings counted against the queues left unlisted
+   * - late_grants (release 1.1)
+     - LATE_GRANTS against the reference model: a grant to a queue that never requested, two grants to one queue in consecutive slots (the first answering a request, the second late), a grant racing a retry, the counter held at 65,535, and a clearing write in the cycle that counts an event; workload and limits_link also compare the counter with the model at their end
    * - cache_fill
      - one-bank traffic beside a grant burst at link rate to 160 other queues of bank 0, which takes the cache to its mark; then grants cycling at link rate over 15 queues of bank 0 (one fewer than the mark) with none dropped, and over 17 queues with drops that LINK_DROPS counts exactly
 
@@ -963,6 +1038,17 @@ Reset cases
    * - In each cycle of a transfer between clocks
      - reset_min
      - The core reset is asserted and released at 0, 1, 2 and 3 core cycles after a lane 0 clock edge, while the lane's write pointer moves on nearly every lane cycle, so both edges fall in each cycle of the two-flop crossing. The lane resets start at successive quarter core cycles.
+
+Releases
+--------
+
+Release 1.0 is the block as first handed off. Release 1.1 differs from it
+only by the LATE_GRANTS counter (Late grants, above), which the scheduler
+needs to tune its request timeout. Release 1.1 is made as an engineering
+change on release 1.0's routed layout, with 1.0's RTL, constraints and bench
+kept as released and the change applied over them, so that 1.0 can still be
+rebuilt exactly. The Sedge-IQM integration notes give how the change was laid
+out.
 
 RTL freeze
 ----------
