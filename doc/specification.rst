@@ -955,7 +955,7 @@ interface document and this one, and has these runs:
    * - limits_link
      - full ready FIFO, grant bursts at link rate to one bank, a lost grant and its retry, balance saturation, and deferred listings counted against the queues left unlisted
    * - late_grants (release 1.1)
-     - LATE_GRANTS against the reference model: a grant to a queue that never requested, two grants to one queue in consecutive slots (the first answering a request, the second late), a grant racing a retry, the counter held at 65,535, and a clearing write in the cycle that counts an event; workload and limits_link also compare the counter with the model at their end
+     - LATE_GRANTS read back with exact counts after two grants to a queue that never requested, two grants to one queue in consecutive slots (the first answering a request, and again with a first grant that leaves a deficit), the same two pairs after a lost grant and its SCAN retry, a clearing write in the slot after a grant, a grant in the slot after a clearing write, a read in the slot after a grant, and the counter held at 65,535. Cells are put in consecutive slots by holding issue with ``creq_ready`` low behind nine reads, which fill the request FIFO past its hold-off level, until they wait in the link-operation FIFO above its watermark. Sign-off takes at most twelve runs, so late_grants follows latency in one simulation (``+test=latency,late_grants``). Every run compares LATE_GRANTS with the bench's own prediction wherever it reads the counters, exactly in workload and limits_link, and within a bound where a request and a grant of one queue race or a grant may be dropped.
    * - cache_fill
      - one-bank traffic beside a grant burst at link rate to 160 other queues of bank 0, which takes the cache to its mark; then grants cycling at link rate over 15 queues of bank 0 (one fewer than the mark) with none dropped, and over 17 queues with drops that LINK_DROPS counts exactly
 
@@ -971,6 +971,23 @@ earlier 20 entries and mark of 16, a mutant that kept one cache entry from ever 
 dropped 16 grants of a ring of 15 queues, against none without it, but moved
 one_class only from 63.97% to 63.93% of peak, so a rate bound cannot catch
 such a fault.
+
+Release 1.1 was checked on the copy that its patches make (``make eco-src``,
+then ``signoff run signoff/sedge_iqm_eco.toml --only
+design,bench,coverage,mutants``). The workload gave 95.14% of peak
+(test=workload), one_class 63.80% (test=one_class) and the latency 8 cycles at
+worst (test=latency,late_grants). The release 1.1 bench reads one counter more
+at bring-up, which moves its traffic by a cycle, and on release 1.0's RTL it
+gives the same figures. LATE_GRANTS read as predicted in every run: 0 in
+workload, where all 1,097 grants answered a request, 1,270 in limits_link, and
+every directed count in late_grants. Coverage was 99.80% of lines and 98.92%
+of branches, the bench caught 30 of 30 mutants and 20 of 20 in control logic,
+and the twelve runs took 3.6 s, 0.80 s of it in test=latency,late_grants.
+With the review draw ``--seed 3`` it caught 25 of 30, one short of the bar, as
+release 1.0's bench does on release 1.0. Those survivors lie in the lane
+receivers and readers, the descriptor store, the cache's retirement order and
+one term of the credit engine that is redundant, since a grant that overflows
+always leaves a positive sum.
 
 The sign-off bench may not reach inside the design, so the cache occupancy is
 watched by a probe that only ``make bench-cache`` binds into
