@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/sedge_iqm.toml
 SIGNOFF_THREADS := 8
 
-.PHONY: all test ci refmodel bench bench-mutants early reset-x signoff model clean
+.PHONY: all test ci refmodel bench bench-mutants early reset-x signoff signoff-1.0 signoff-1.1 model clean
 
 all: place
 
@@ -11,6 +11,7 @@ include flow/flow.mk
 include model/model.mk
 include checks/checks.mk
 include tb/bench.mk
+include eco/eco.mk
 
 # Reference model
 refmodel:
@@ -31,15 +32,25 @@ reset-x:
 early: $(FLOW_OUT)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-# What CI runs on every landing
-ci: refmodel bench-mutants bench-cache bench-cache-bad reset-x gpl flow-check flow-check-bad early
+# What CI runs on every landing, release 1.1's function checks on its
+# patched copy included
+ci: refmodel bench-mutants bench-cache bench-cache-bad reset-x gpl flow-check flow-check-bad early \
+	eco-refmodel eco-bench-mutants
 
 test: ci
 
-# Every result from a clean checkout: the flow to GDS and hand-off views,
-# the whole sign-off, and the project's own checks, each seen to fail once on
-# a bad input. All of them run, and the target fails if any failed.
+# Every result from a clean checkout: release 1.0's flow to GDS and hand-off
+# views, then its sign-off beside the build of release 1.1 on its database,
+# and then 1.1's sign-off. Each release gets the whole sign-off run and the
+# project's own checks, each seen to fail once on a bad input. All of them
+# run, and the target fails if any failed.
 signoff: views
+	status=0; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-1.0 eco-views || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k checks || status=1; \

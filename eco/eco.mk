@@ -1,0 +1,165 @@
+# Release 1.1: the LATE_GRANTS counter, built as an engineering change on
+# release 1.0's final database. The released sources stay as they are, and
+# the change's patches apply to a copy of them.
+
+ECO_OUT := build/eco
+ECO_SRC := $(ECO_OUT)/src
+ECO_FLOW := $(ECO_OUT)/flow
+ECO_CONFIG := signoff/sedge_iqm_eco.toml
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
+ECO_SOURCES := design.json $(shell find rtl tb model -type f 2>/dev/null | sort)
+ECO_ORFS_HOME = $(abspath $(ECO_FLOW))/orfs
+ECO_ORFS_RESULTS = $(ECO_ORFS_HOME)/results/asap7/sedge_iqm/base
+
+# The ECO's own repair works only on what the change breaks. The released
+# design has 7.6 ps of setup and 5.9 ps of hold at sign-off, so margins of
+# 5 ps leave every path of the release alone.
+ECO_STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_OUT=$(ECO_FLOW) FLOW_THREADS=$(FLOW_THREADS) \
+	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+
+.PHONY: eco-src eco-synth eco-change eco-route eco-final eco-gds eco-views eco-bench-mutants eco-refmodel \
+	eco-checks eco-checks-bad eco-reset-x eco-compare-bad
+
+eco-src: $(ECO_OUT)/design.json
+eco-synth: $(ECO_FLOW)/1_synth.odb
+eco-change: $(ECO_FLOW)/reports/10_change.tcl
+eco-route: $(ECO_FLOW)/10_route.odb
+
+# Patched copy of the released sources, in which every hunk must apply
+# exactly. The copy's own scripts read its design.json; sign-off reads a
+# second one whose paths lead into the copy from the project's root.
+$(ECO_OUT)/design.json: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@.tmp
+	! grep -q '"\(rtl\|tb\|model\)/' $@.tmp
+	mv $@.tmp $@
+
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_OUT)/design.json"))["files"]))')
+
+eco-refmodel: $(ECO_OUT)/design.json
+	python3 -m pytest -q $(ECO_SRC)/model
+
+eco-bench-mutants: $(ECO_OUT)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
+
+# Synthesis of the patched RTL with the release's settings. The result is
+# copied only when the netlist changed, so that later stages rerun only then.
+$(ECO_FLOW)/1_synth.odb: $(ECO_OUT)/design.json flow/config.mk flow/synth_arrays.tcl
+	mkdir -p $(ECO_FLOW)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(ECO_ORFS_HOME) NUM_CORES=$(FLOW_THREADS) \
+		FLOW_VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" synth
+	if ! cmp -s $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_FLOW)/1_synth.v || [ ! -f $@ ]; then \
+		cp -p $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_FLOW)/1_synth.v; \
+		cp -p $(ECO_ORFS_RESULTS)/1_synth.odb $@; \
+	fi
+
+# The ECO's stages, unless this make runs the release's rules on the ECO's
+# folder (below), where they would name the same files
+ifneq ($(FLOW_OUT),$(ECO_FLOW))
+
+# Registers whose next state the patch changes, by a combinational compare of
+# the two synthesized netlists cut open at their registers
+ECO_COMPARE := $(ECO_OUT)/compare
+ECO_CELLS := $(SCAN_FLUSH)/cells.v
+cut_netlist = mkdir -p $(ECO_COMPARE) && openroad -python -no_init eco/cut_netlist.py $(1) $(2) > $(2).log 2>&1 || \
+	{ tail -n 5 $(2).log; exit 1; }
+
+$(ECO_COMPARE)/released.v: $(FLOW_OUT)/1_synth.odb eco/cut_netlist.py
+	$(call cut_netlist,$<,$@)
+
+$(ECO_COMPARE)/patched.v: $(ECO_FLOW)/1_synth.odb eco/cut_netlist.py
+	$(call cut_netlist,$<,$@)
+
+$(ECO_FLOW)/reports/changed_registers.txt: $(ECO_COMPARE)/released.v $(ECO_COMPARE)/patched.v $(ECO_CELLS) eco/changed_registers.py
+	mkdir -p $(ECO_FLOW)/reports
+	python3 eco/changed_registers.py --cells $(ECO_CELLS) --released $(ECO_COMPARE)/released.v \
+		--patched $(ECO_COMPARE)/patched.v --work $(ECO_COMPARE)/miter --out $@.tmp
+	mv $@.tmp $@
+
+# The changed registers' cones, as edits of the released final database
+$(ECO_FLOW)/reports/10_change.tcl: $(FLOW_OUT)/12_final.odb $(FLOW_OUT)/1_synth.odb $(ECO_FLOW)/1_synth.odb \
+		$(ECO_FLOW)/reports/changed_registers.txt eco/netlist_change.py
+	mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
+	cp -p $(FLOW_OUT)/12_final.odb $(ECO_FLOW)/10_start.odb
+	openroad -python -no_init eco/netlist_change.py \
+		--released-synth $(FLOW_OUT)/1_synth.odb --patched-synth $(ECO_FLOW)/1_synth.odb \
+		--changed $(ECO_FLOW)/reports/changed_registers.txt \
+		--routed $(ECO_FLOW)/10_start.odb --stitch-report $(FLOW_OUT)/reports/scan_chains.txt \
+		--edits $@.tmp --stitch-out $(ECO_FLOW)/reports/scan_chains.txt \
+		--report $(ECO_FLOW)/reports/10_change.txt > $(ECO_FLOW)/logs/10_change.log 2>&1 || \
+		{ tail -n 20 $(ECO_FLOW)/logs/10_change.log; exit 1; }
+	mv $@.tmp $@
+
+# Exceptions of the [frozen] check, which the sign-off compares with the
+# committed copy in signoff/
+$(ECO_FLOW)/reports/frozen_except.toml: $(ECO_FLOW)/reports/10_change.tcl eco/frozen_except.py
+	python3 eco/frozen_except.py $(ECO_FLOW)/reports/10_change.txt $@
+
+$(ECO_FLOW)/10_route.odb: $(ECO_FLOW)/reports/10_change.tcl eco/place_route.tcl flow/eco_split_pins.py eco/picture.tcl
+	$(ECO_STAGE) STAGE=10_change_route SCRIPT=eco/place_route.tcl
+	$(ECO_STAGE) picture STAGE=10_change_picture SCRIPT=eco/picture.tcl PICTURE_STAGE=10_change_cells
+
+# A gate of the patched netlist turned into another must show up as a changed
+# register that the patch does not touch
+eco-compare-bad: $(ECO_FLOW)/reports/changed_registers.txt
+	mkdir -p $(ECO_COMPARE)/bad
+	awk '!done && /^  AND2x2_ASAP7_75t_R / { sub(/AND2x2/, "OR2x2"); done = 1 } { print }' $(ECO_COMPARE)/patched.v \
+		> $(ECO_COMPARE)/bad/patched.v
+	cp $(ECO_COMPARE)/patched.v.ports $(ECO_COMPARE)/bad/patched.v.ports
+	test `diff $(ECO_COMPARE)/patched.v $(ECO_COMPARE)/bad/patched.v | grep -c '^>'` -eq 1
+	python3 eco/changed_registers.py --cells $(ECO_CELLS) --released $(ECO_COMPARE)/released.v \
+		--patched $(ECO_COMPARE)/bad/patched.v --work $(ECO_COMPARE)/bad/miter --out $(ECO_COMPARE)/bad/changed.txt
+	test `comm -13 $< $(ECO_COMPARE)/bad/changed.txt | wc -l` -ge 1
+	@echo "eco-compare-bad: the altered gate shows `comm -13 $< $(ECO_COMPARE)/bad/changed.txt | wc -l` more changed registers"
+
+endif
+
+# Repair at the sign-off corners, fill, final database, GDS and views come
+# from the release's own rules, run on the ECO's folder with its routed
+# database taken as it stands
+ECO_RELEASE_RULES = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	-o $(ECO_FLOW)/10_route.odb
+
+eco-final: $(ECO_FLOW)/10_route.odb
+	$(ECO_RELEASE_RULES) final
+
+eco-gds: eco-final
+	$(ECO_RELEASE_RULES) gds
+
+eco-views: eco-gds $(ECO_FLOW)/reports/frozen_except.toml
+	$(ECO_RELEASE_RULES) views
+	cmp $(FLOW_OUT)/views/sedge_iqm.lef $(ECO_FLOW)/views/sedge_iqm.lef
+	cmp $(FLOW_OUT)/views/pin_order.cfg $(ECO_FLOW)/views/pin_order.cfg
+	@echo "eco: the ECO's LEF and pin order equal release 1.0's"
+
+# The project's own checks on the ECO's database and patched RTL
+ECO_CHECKS = $(MAKE) --no-print-directory CHECK_OUT=$(ECO_OUT)/checks CHECK_ODB=$(ECO_FLOW)/12_final.odb \
+	CHECK_SPEF=$(ECO_FLOW)/12_final.spef CHECK_STITCH_REPORT=$(ECO_FLOW)/reports/scan_chains.txt
+
+eco-checks:
+	$(ECO_CHECKS) -k checks
+
+eco-checks-bad:
+	status=0; \
+	$(ECO_CHECKS) -k checks-bad || status=1; \
+	$(MAKE) eco-compare-bad || status=1; \
+	exit $$status
+
+eco-reset-x: $(ECO_OUT)/design.json
+	sh $(ECO_SRC)/tb/run_reset_x.sh
+
+# Release 1.1's sign-off, beside release 1.0's in make signoff
+signoff-1.1: eco-views
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-checks-bad || status=1; \
+	$(ECO_RELEASE_RULES) -k views-sdc-bad views-lef-bad || status=1; \
+	$(MAKE) eco-reset-x || status=1; \
+	exit $$status
