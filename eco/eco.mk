@@ -66,9 +66,16 @@ ifneq ($(FLOW_OUT),$(ECO_FLOW))
 # Registers whose next state the patch changes, by a combinational compare of
 # the two synthesized netlists cut open at their registers
 ECO_COMPARE := $(ECO_OUT)/compare
-ECO_CELLS := $(SCAN_FLUSH)/cells.v
+ECO_CELLS := $(ECO_OUT)/checks/scan_flush/cells.v
 cut_netlist = mkdir -p $(ECO_COMPARE) && openroad -python -no_init eco/cut_netlist.py $(1) $(2) > $(2).log 2>&1 || \
 	{ tail -n 5 $(2).log; exit 1; }
+
+# The cells' logic, as the scan flush check reads it, in the ECO's own folder
+# so that release 1.0's checks beside it do not write the same file
+ifneq ($(CHECK_OUT),$(ECO_OUT)/checks)
+$(ECO_CELLS): checks/checks.mk
+	$(MAKE) --no-print-directory CHECK_OUT=$(ECO_OUT)/checks $@
+endif
 
 $(ECO_COMPARE)/released.v: $(FLOW_OUT)/1_synth.odb eco/cut_netlist.py
 	$(call cut_netlist,$<,$@)
@@ -82,14 +89,28 @@ $(ECO_FLOW)/reports/changed_registers.txt: $(ECO_COMPARE)/released.v $(ECO_COMPA
 		--patched $(ECO_COMPARE)/patched.v --work $(ECO_COMPARE)/miter --out $@.tmp
 	mv $@.tmp $@
 
-# The changed registers' cones, as edits of the released final database
-$(ECO_FLOW)/reports/10_change.tcl: $(FLOW_OUT)/12_final.odb $(FLOW_OUT)/1_synth.odb $(ECO_FLOW)/1_synth.odb \
+# Release 1.0's final database and extraction, where the change starts
+$(ECO_FLOW)/10_start.odb: $(FLOW_OUT)/12_final.odb
+	mkdir -p $(ECO_FLOW)
+	cp -p $(FLOW_OUT)/12_final.spef $(ECO_FLOW)/10_start.spef
+	cp -p $< $@
+
+# Released pins that the changed cones read, and their setup slack
+ECO_NETLISTS = --released-synth $(FLOW_OUT)/1_synth.odb --patched-synth $(ECO_FLOW)/1_synth.odb \
+	--changed $(ECO_FLOW)/reports/changed_registers.txt
+
+$(ECO_FLOW)/reports/10_boundary.txt: $(FLOW_OUT)/1_synth.odb $(ECO_FLOW)/1_synth.odb \
 		$(ECO_FLOW)/reports/changed_registers.txt eco/netlist_change.py
+	openroad -python -no_init eco/netlist_change.py $(ECO_NETLISTS) --boundary-out $@
+
+$(ECO_FLOW)/reports/10_boundary_slack.txt: $(ECO_FLOW)/reports/10_boundary.txt $(ECO_FLOW)/10_start.odb eco/boundary_slack.tcl
+	$(ECO_STAGE) STAGE=10_boundary_slack SCRIPT=eco/boundary_slack.tcl
+
+# The changed registers' cones, as edits of the released final database
+$(ECO_FLOW)/reports/10_change.tcl: $(ECO_FLOW)/10_start.odb $(ECO_FLOW)/reports/10_boundary_slack.txt
 	mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
-	cp -p $(FLOW_OUT)/12_final.odb $(ECO_FLOW)/10_start.odb
-	openroad -python -no_init eco/netlist_change.py \
-		--released-synth $(FLOW_OUT)/1_synth.odb --patched-synth $(ECO_FLOW)/1_synth.odb \
-		--changed $(ECO_FLOW)/reports/changed_registers.txt \
+	openroad -python -no_init eco/netlist_change.py $(ECO_NETLISTS) \
+		--boundary-slack $(ECO_FLOW)/reports/10_boundary_slack.txt \
 		--routed $(ECO_FLOW)/10_start.odb --stitch-report $(FLOW_OUT)/reports/scan_chains.txt \
 		--edits $@.tmp --stitch-out $(ECO_FLOW)/reports/scan_chains.txt \
 		--report $(ECO_FLOW)/reports/10_change.txt > $(ECO_FLOW)/logs/10_change.log 2>&1 || \

@@ -29,8 +29,9 @@ built = "build/eco/flow/reports/frozen_except.toml"
 
 # The change's own size. The patched netlist's cones of the 33 registers
 # that change or are new hold 894 cells (877 gates and 17 registers). Cells
-# added and removed may each be that size and 10% more for the repair's
-# buffers, and the repair may resize up to 10% of it. Each new cell drives
+# added and removed may each be that size and 10% more, for the buffers at
+# released pins with little slack and the repair's, and the repair may
+# resize up to 10% of it. Each new cell drives
 # one net of its own and reaches, on average, at most two released nets (its
 # inputs, the clock leaf and the scan path), so at most three nets a cell
 # are routed again.
