@@ -47,6 +47,10 @@ eco-refmodel: $(ECO_OUT)/design.json
 eco-bench-mutants: $(ECO_OUT)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
 
+# The ECO's stages, unless this make runs the release's rules on the ECO's
+# folder (below), where they would name the same files
+ifneq ($(FLOW_OUT),$(ECO_FLOW))
+
 # Synthesis of the patched RTL with the release's settings. The result is
 # copied only when the netlist changed, so that later stages rerun only then.
 $(ECO_FLOW)/1_synth.odb: $(ECO_OUT)/design.json flow/config.mk flow/synth_arrays.tcl
@@ -58,10 +62,6 @@ $(ECO_FLOW)/1_synth.odb: $(ECO_OUT)/design.json flow/config.mk flow/synth_arrays
 		cp -p $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_FLOW)/1_synth.v; \
 		cp -p $(ECO_ORFS_RESULTS)/1_synth.odb $@; \
 	fi
-
-# The ECO's stages, unless this make runs the release's rules on the ECO's
-# folder (below), where they would name the same files
-ifneq ($(FLOW_OUT),$(ECO_FLOW))
 
 # Registers whose next state the patch changes, by a combinational compare of
 # the two synthesized netlists cut open at their registers
@@ -141,20 +141,36 @@ eco-compare-bad: $(ECO_FLOW)/reports/changed_registers.txt
 
 endif
 
-# Repair at the sign-off corners, fill, final database, GDS and views come
-# from the release's own rules, run on the ECO's folder with its routed
-# database taken as it stands
-ECO_RELEASE_RULES = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-	-o $(ECO_FLOW)/10_route.odb
+# Repair at the sign-off corners, fill and the final database, with the
+# release's own scripts
+ifneq ($(FLOW_OUT),$(ECO_FLOW))
+$(ECO_FLOW)/11_eco.odb: $(ECO_FLOW)/10_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_split_pins.py constraints/func.sdc
+	$(ECO_STAGE) STAGE=11_eco_extract SCRIPT=flow/eco_extract.tcl
+	$(ECO_STAGE) STAGE=11_eco SCRIPT=flow/eco.tcl
 
-eco-final: $(ECO_FLOW)/10_route.odb
-	$(ECO_RELEASE_RULES) final
+$(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/11_eco.odb flow/final.tcl constraints/func.sdc
+	$(ECO_STAGE) STAGE=12_final SCRIPT=flow/final.tcl
 
-eco-gds: eco-final
-	$(ECO_RELEASE_RULES) gds
+$(ECO_FLOW)/12_final.gds: $(ECO_FLOW)/12_final.odb
+	$(ECO_STAGE) gds
+	$(ECO_STAGE) picture STAGE=12_final_picture SCRIPT=flow/picture.tcl PICTURE_STAGE=12_final
+endif
 
-eco-views: eco-gds $(ECO_FLOW)/reports/frozen_except.toml
+eco-final: $(ECO_FLOW)/12_final.odb
+eco-gds: $(ECO_FLOW)/12_final.gds
+
+# The views come from the release's own rules, run on the ECO's folder with
+# its final database taken as it stands, and are made again whole when that
+# database changes
+ECO_RELEASE_RULES = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) -o $(ECO_FLOW)/12_final.odb \
+	-o $(ECO_FLOW)/12_final.gds
+
+$(ECO_FLOW)/views/built: $(ECO_FLOW)/12_final.gds
+	rm -rf $(ECO_FLOW)/views $(ECO_FLOW)/13_views
 	$(ECO_RELEASE_RULES) views
+	touch $@
+
+eco-views: $(ECO_FLOW)/views/built $(ECO_FLOW)/reports/frozen_except.toml
 	cmp $(FLOW_OUT)/views/sedge_iqm.lef $(ECO_FLOW)/views/sedge_iqm.lef
 	cmp $(FLOW_OUT)/views/pin_order.cfg $(ECO_FLOW)/views/pin_order.cfg
 	@echo "eco: the ECO's LEF and pin order equal release 1.0's"
