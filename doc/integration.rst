@@ -687,6 +687,59 @@ other bits. Bit 5 of lane 3's write pointer is the next (123.5 ps).
 The buses are wholly inside the block, so the chip has nothing to time on
 them.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the LATE_GRANTS counter (Sedge-IQM specification, "Late
+grants (release 1.1)"). It was made as an engineering change on release
+1.0's final database, so the ports, pins, pin order, outline and power grid
+are release 1.0's, and the abstract LEF and ``pin_order.cfg`` of both
+releases are equal byte for byte (``make eco-views`` compares them). The
+timing models, netlist, SPEF and GDS are new.
+
+The change runs as scripted stages of ``eco/eco.mk`` on a copy of 1.0's
+final database:
+
+1. The patched RTL is synthesized with the release's settings.
+2. Both synthesized netlists are cut open at their registers and macros, and
+   ABC proves each register input of one equal to the other's (a miter
+   swept by fraig). Synthesis restructures the whole flat netlist for any
+   change, so gates and nets of the two netlists cannot be matched, while
+   register names can. A register input that is not proven counts as
+   changed.
+3. The cones of the changed and new registers come from the patched netlist
+   as new cells (named ``eco_*``), and the released gates that then drive
+   nothing are removed. A released register or macro output with under
+   50 ps of setup slack on release 1.0's extraction feeds the new cells
+   through one buffer at its pin, so that its own paths see one small pin
+   and none of the new wire. New flops take the scan twin of their flop, join the
+   core clock at the leaf of their nearest flop (at most four new sinks on a
+   leaf, so the tree is not rebuilt), and go into the scan chain of the
+   nearest flop, ahead of it.
+4. The new cells are legalized with every other cell locked, the wires of
+   the nets that gained or lost pins are removed inside an incremental
+   global route, and the detailed router routes them again.
+5. The release's own ECO stage repairs timing on the extracted parasitics,
+   with 5 ps of setup and hold margin so that it leaves release 1.0's paths
+   alone, and the release's final, GDS and view stages follow.
+
+On a copy of release 1.0's final database the change added 910 cells (17
+flops, 877 gates and 16 buffers at released pins), removed 494 released
+gates, resized and moved none, and routed 2,292 nets again. Setup at SS is
++8.5 ps and hold at FF +5.9 ps, and ``signoff run
+signoff/sedge_iqm_eco.toml`` gives SIGNOFF PASS with 30 checks passed
+(``runs/eco.rst``). The 17 new flops lengthen scan chain 10 from 514 to 531
+flops. The one-commit release run of release 1.1 has not been made yet.
+
+The block carries no spare cells, so no change to it can be made in metal
+alone. Release 1.1 needs new cells in the base layers, and its GDS differs
+from 1.0's in every layer where the new cells and their wires lie. A
+metal-only change would need spare cells placed in release 1.0 and tied off
+(a few hundred gates and flops spread over the core, about 1% of its cells),
+or filler cells that metal can turn into gates, which the kit's library does
+not have. With spares, the change would reconnect them by metal, and its
+``[frozen]`` table would also keep ``base_layers``.
+
 Sign-off status
 ---------------
 

@@ -361,3 +361,23 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router; sign-off DRC passed
      - 8,970 of cells and 54,951 of macros, the sign-off's count (55.4%)
      - ``release.rst``
+   * - release 1.1 ECO, first attempt (direct loads on released nets)
+     - bd9d604
+     - ECO change routed, repair, final extraction
+     - -5.8 (final); -8.6 before the repair
+     - -16.3
+     - +5.9
+     - 0
+     - 0 from the router
+     - not read
+     - ``eco.rst``
+   * - release 1.1 ECO, second attempt, final and sign-off
+     - d643c8f, final and views by 8950f1e
+     - GDS, views, whole ``signoff run`` (``sedge_iqm_eco``)
+     - +8.5
+     - 0
+     - +5.9
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 9,011 of cells, the sign-off's count
+     - ``eco.rst``

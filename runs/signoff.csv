@@ -16,3 +16,20 @@ sedge_iqm,setup_slack_ns,0.007599
 sedge_iqm,synth_cells,49989
 sedge_iqm,timed_endpoints,38228
 sedge_iqm,wire_length_um,660992
+sedge_iqm_eco,bench_latency_cycles,8
+sedge_iqm_eco,bench_one_bank_throughput_pct,63.8
+sedge_iqm_eco,bench_throughput_pct,95.14
+sedge_iqm_eco,cell_area_um2,9011.01
+sedge_iqm_eco,core_area_um2,116159
+sedge_iqm_eco,die_area_um2,119185
+sedge_iqm_eco,die_aspect,1.5
+sedge_iqm_eco,excepted_endpoints,244
+sedge_iqm_eco,exceptions,22
+sedge_iqm_eco,hold_slack_ns,0.005924
+sedge_iqm_eco,max_delays_ns,0.9
+sedge_iqm_eco,period_ns,1.176
+sedge_iqm_eco,power_mw,178.645
+sedge_iqm_eco,setup_slack_ns,0.008504
+sedge_iqm_eco,synth_cells,49984
+sedge_iqm_eco,timed_endpoints,38296
+sedge_iqm_eco,wire_length_um,668022

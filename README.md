@@ -10,22 +10,38 @@ an 850 MHz core clock.
 
 ![routed layout](runs/layout.png)
 
-The picture is the release run's final layout.
+The picture is release 1.0's final layout, from its release run. Release
+1.1's final layout is `runs/layout_1_1.png`, and `runs/eco_cells.png` shows
+its new cells (green) among the configuration registers (yellow) and the
+state pipeline (blue).
 
-The release run is `make signoff` from a clean clone at commit f72bbb5 with
-an empty build folder, 8 threads, into `build/flow`; the clone was advanced
-to commit 04823f7 before its ECO stage, a change of the ECO stage's scripts
-only (`runs/release.rst`). Its routed database is equal, byte for byte, to
-the fifth route's. Its whole `signoff run` gives 28
+## Releases
+
+| Release | Commit | What changed | Built by |
+|---|---|---|---|
+| 1.0 | 93fb902 | the block as first handed off | the release run, `make signoff` from a clean clone (`runs/release.rst`) |
+| 1.1 | 8950f1e (later commits change documents only) | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the ECO stages of `make signoff` on a copy of 1.0's database; its release run is open (Status, `runs/eco.rst`) |
+
+No tag names a release; each is named by its commit. Release 1.0's
+sources (`rtl/`, `constraints/`, `tb/`, `design.json`, `model/`) are kept
+as released, so that `make` still rebuilds its database exactly, and release
+1.1's RTL, bench and model changes are patches in `eco/` that the build
+applies to a copy under `build/eco/src`.
+
+Release 1.0's release run is `make signoff` from a clean clone at commit
+f72bbb5 with an empty build folder, 8 threads, into `build/flow`; the clone
+was advanced to commit 04823f7 before its ECO stage, a change of the ECO
+stage's scripts only (`runs/release.rst`). Its routed database is equal,
+byte for byte, to the fifth route's. Its whole `signoff run` gives 28
 passing checks and two failures, both of the project's files and not of the
 design: the pending row for slew, under which nothing failed any more, and
 the record of figures, whose cell area moved by 3.1%. The row is gone and
 the record was renewed with `signoff run --record`, and `signoff run
 --release` on the same database gives SIGNOFF PASS (below). The project's
-own checks all pass on it. Figures below come from the release run unless a
-row names another.
+own checks all pass on it. Figures in the next table come from that run
+unless a row names another.
 
-## Targets and results
+## Targets and results, release 1.0
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -62,6 +78,41 @@ corner, and their power is the specification's fixed figure, so the timing,
 power and IR-drop figures that involve them are estimates. The worst setup
 path at SS (+7.6 ps) ends at state bank 1's address and is one of them.
 
+## Targets and results, release 1.1
+
+Run: the ECO stages of `make signoff` at commit d643c8f (with the repair,
+final, GDS and view rules of commit 8950f1e, on the same scripts) on a copy of release
+1.0's final database from its release run, then `signoff run
+signoff/sedge_iqm_eco.toml --record` and `--release`, and the project's own
+checks on its final database (`runs/eco.rst`). The release run of 1.1, one
+`make signoff` from a clean checkout at one commit, is still to be made
+(Status). Limits are those of release 1.0.
+
+| Target | Result |
+|---|---|
+| setup, func SS / TT / FF | +8.5 / +189.0 / +263.3 ps (1.0: +7.6 / +189.9 / +263.9) |
+| setup, shift SS / TT / FF | +511.2 / +599.0 / +646.2 ps |
+| hold, func and shift, SS / TT / FF | +28.4 / +16.7 / +5.9 ps |
+| [frozen] against 1.0's final database | ports, pins, pin order, outline, placement and clock tree kept; 910 cells added (17 registers, 877 gates, 16 buffers), 494 removed, 0 resized, 0 moved, 2,292 nets routed again, all within the goals of `signoff/sedge_iqm_eco.toml` |
+| LEF and pin order | equal to 1.0's byte for byte (`make eco-views`) |
+| DRC | passed; 234,713 markers in 18 stock classes not judged; 250 of 1,247 windows; 0 router violations |
+| LVS | passed, 0 opens of 66,596 nets, 0 shorts |
+| static IR drop | 1.61% VDD (11.3 mV), 2.68% VSS (18.8 mV) |
+| clock-pin slew at TT | 51.7 ps, 0 of 8,723 pins over |
+| slew, capacitance | 0 pins over; worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF |
+| equivalence | the final netlist equals the patched synthesis (`equiv`) and the patched RTL (`rtl`: 8,898 of 8,899 registers proved, one on random runs) |
+| bench, coverage, mutants on the patched copy | 19 of 19; 99.8% lines, 98.9% branches; 30 of 30 and 20 of 20 mutants |
+| throughput, one bank, latency | 95.14%, 63.80%, 8 cycles |
+| gate-level bench on the final netlist | 24 of 24 items (`signoff run`, gatesim) |
+| skew and insertion delay (own check) | core_clk 44.1 / 340.5 ps at SS, 31.3 / 231.8 ps at FF; lane clocks at most 26.6 / 99.0 ps (limits 80 and 350 ps) |
+| Gray buses (own check) | passed, spread at most 52.3 ps, latest bit 429.4 ps |
+| SLVT share (own check) | 9.36% of the logic cells |
+| outline (own check) | passed, 422.820 x 281.880 um, 1,514 pins by the pin order |
+| scan chains (own check) | 20 chains, 123 to 531 flops (chain 10 takes the 17 new flops), one domain each; flush passes, 595 shifts |
+| power at TT | 178.6 mW |
+| cell area | 9,011 um2 (1.0: 8,970) |
+| sign-off | `SIGNOFF PASS sedge_iqm_eco: 30 passed` with `--record` |
+
 ## Documents
 
 - `doc/specification.rst`: the design, its stages, rates, resets, floorplan and clocking.
@@ -87,15 +138,27 @@ lock,design,bench,coverage,mutants`, the bench with the cache probe and its
 bad-RTL run (`make bench-cache`, `make bench-cache-bad`), the four-state reset
 check under Icarus,
 the flow through global placement, the floorplan and scan check on the placed
-database, and `signoff run --early` on it.
+database, and `signoff run --early` on it. For release 1.1 it runs the same
+reference model tests and `signoff run signoff/sedge_iqm_eco.toml --only
+lock,design,bench,coverage,mutants` on the patched copy (`make eco-refmodel
+eco-bench-mutants`).
 
-`make signoff` rebuilds everything from a clean checkout (synthesis, floorplan,
-power grid, scan, placement, clock tree, repair, global and detailed routing,
-the ECO stage, fill, extraction, GDS and the hand-off views), then runs the
-whole `signoff run` in both modes and the project's own checks (Gray buses,
-skew and insertion, SLVT share, outline, scan flush, four-state reset), each
-with the bad input that it must fail on. It took 4 h 24 min at 8 threads on
-the release run. `make model` runs the Murphi models (about five minutes).
+`make signoff` rebuilds everything from a clean checkout. Release 1.0 comes
+first (synthesis, floorplan, power grid, scan, placement, clock tree, repair,
+global and detailed routing, the ECO stage, fill, extraction, GDS and the
+hand-off views). Its whole `signoff run` and the project's own checks (Gray
+buses, skew and insertion, SLVT share, outline, scan flush, four-state
+reset), each with the bad input that it must fail on, then run beside the
+build of release 1.1 on its final database, and release 1.1's whole
+`signoff run` and the same checks follow. The target fails if any of them
+fails. Release 1.0's part took 4 h 24 min at 8 threads on its release run.
+`make model` runs the Murphi models (about five minutes).
+
+Release 1.1's stages, in `eco/eco.mk`, can also run alone on a built release
+1.0: `make eco-src` (the patched copy), `eco-synth`, `eco-route` (the
+functional change, placed and routed), `eco-final`, `eco-views` (which also
+compares the LEF and pin order with 1.0's) and `signoff-1.1`. Their results
+go to `build/eco/`.
 
 `make views` writes the hand-off views to `build/flow/views/`: GDS, abstract
 LEF with its supply pins checked, Liberty models in functional mode at SS, TT
@@ -138,14 +201,41 @@ slew; static IR drop on both rails; core_clk's skew and insertion delay by
 the project's clock check; the flow from synthesis to GDS with the ECO
 repair on the routed database, and the hand-off views.
 
-Release 1.0 (tag `v1.0`): `signoff run --release` on the release run's
+Release 1.0 (commit 93fb902): `signoff run --release` on the release run's
 database at commit 436c03c gives `SIGNOFF PASS sedge_iqm: 30 passed; not
 applicable: frozen, antenna, levels, faults`, with nothing open
-(`runs/release.rst`). `make signoff` was not run again at the tagged
-commit; since the release run, only the pending list, the sign-off record,
-the four-state reset bench's scan-bus widths and documents have changed.
+(`runs/release.rst`). Since the release run, only the pending list, the
+sign-off record, the four-state reset bench's scan-bus widths and documents
+have changed up to commit 93fb902. Release 1.1 kept every file that builds
+1.0's database, and split the parts of 1.0's sign-off configuration that
+both releases share into `signoff/sedge_iqm_common.toml`.
+
+Release 1.1 (the LATE_GRANTS counter): its specification, design review,
+RTL, bench and model patches, the ECO stages and its sign-off configuration
+are in place, and on a copy of release 1.0's final database the ECO stages
+give `SIGNOFF PASS sedge_iqm_eco: 30 passed` with `--record`, and
+the project's own checks on that database (Targets and results, release
+1.1). Open: the release run of 1.1, one `make signoff` from a clean checkout
+at one commit, which builds release 1.0 again (about 3 h 45 min to its
+views on the 1.0 release run), then the ECO beside 1.0's sign-off (about
+1 h 30 min here) and 1.1's sign-off and checks (about 45 min). Until it has
+run, release 1.1's figures come from the run above.
 
 Known limits, not failures of any check:
+
+- Release 1.0 and 1.1 lose a request word when a configuration read merges
+  in the state pipeline with the charge of the queue that QUEUE_SELECT
+  names and that charge makes a request; the scan sends it again after one
+  or two passes. The review of release 1.1 found it (`doc/design_review.rst`),
+  the specification lists it under Requests, and no bench run covers it.
+  Release 1.1 changes only the counter and leaves it.
+- Release 1.1's bench catches 30 of 30 mutants in the sign-off draw, but 25
+  of 30 in the draw `--seed 3` (one short of the bar), as release 1.0's
+  bench does on release 1.0.
+- The ECO scripts in `eco/` repeat a few blocks of the release's flow
+  scripts (locking cells around detailed placement, the split-pin wire
+  removal, the picture's display settings), because the release's scripts
+  stay as released.
 
 - Setup at SS has 7.6 ps of slack, on a path from `u_dequeue.deq_room`
   into state bank 1's address that rests on the SRAMs' typical-only model.
