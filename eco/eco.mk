@@ -7,7 +7,7 @@ ECO_SRC := $(ECO_OUT)/src
 ECO_FLOW := $(ECO_OUT)/flow
 ECO_CONFIG := signoff/sedge_iqm_eco.toml
 ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
-ECO_SOURCES := design.json $(shell find rtl tb model -type f 2>/dev/null | sort)
+ECO_SOURCES := design.json $(shell find rtl tb model -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 ECO_ORFS_HOME = $(abspath $(ECO_FLOW))/orfs
 ECO_ORFS_RESULTS = $(ECO_ORFS_HOME)/results/asap7/sedge_iqm/base
 

@@ -153,7 +153,9 @@ Sign-off
 ``signoff run signoff/sedge_iqm_eco.toml --record`` on the final database
 gave ``SIGNOFF PASS sedge_iqm_eco: 30 passed; not applicable: antenna,
 levels, faults, record`` in 31 min 53 s, and wrote the ECO's 17 figures to
-``runs/signoff.csv``.
+``runs/signoff.csv``. ``signoff run signoff/sedge_iqm_eco.toml --release``
+on the same database then gave ``SIGNOFF PASS sedge_iqm_eco: 31 passed; not
+applicable: antenna, levels, faults``, with the record within its bounds.
 
 .. code-block:: text
 

@@ -111,7 +111,7 @@ checks on its final database (`runs/eco.rst`). The release run of 1.1, one
 | scan chains (own check) | 20 chains, 123 to 531 flops (chain 10 takes the 17 new flops), one domain each; flush passes, 595 shifts |
 | power at TT | 178.6 mW |
 | cell area | 9,011 um2 (1.0: 8,970) |
-| sign-off | `SIGNOFF PASS sedge_iqm_eco: 30 passed` with `--record` |
+| sign-off | `SIGNOFF PASS sedge_iqm_eco: 30 passed` with `--record`; `SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults` with `--release` |
 
 ## Documents
 
@@ -213,9 +213,9 @@ both releases share into `signoff/sedge_iqm_common.toml`.
 Release 1.1 (the LATE_GRANTS counter): its specification, design review,
 RTL, bench and model patches, the ECO stages and its sign-off configuration
 are in place, and on a copy of release 1.0's final database the ECO stages
-give `SIGNOFF PASS sedge_iqm_eco: 30 passed` with `--record`, and
-the project's own checks on that database (Targets and results, release
-1.1). Open: the release run of 1.1, one `make signoff` from a clean checkout
+give `SIGNOFF PASS sedge_iqm_eco: 30 passed` with `--record` and 31 passed
+with `--release`, and the project's own checks on that database pass
+(Targets and results, release 1.1). Open: the release run of 1.1, one `make signoff` from a clean checkout
 at one commit, which builds release 1.0 again (about 3 h 45 min to its
 views on the 1.0 release run), then the ECO beside 1.0's sign-off (about
 1 h 30 min here) and 1.1's sign-off and checks (about 45 min). Until it has
