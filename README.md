@@ -20,7 +20,7 @@ state pipeline (blue).
 | Release | Commit | What changed | Built by |
 |---|---|---|---|
 | 1.0 | 93fb902 | the block as first handed off | the release run, `make signoff` from a clean clone (`runs/release.rst`) |
-| 1.1 | 8950f1e (later commits change documents only) | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the ECO stages of `make signoff` on a copy of 1.0's database; its release run is open (Status, `runs/eco.rst`) |
+| 1.1 | d185bf8 (later commits change documents only) | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the ECO stages of `make signoff` on a copy of 1.0's database; its release run is open (Status, `runs/eco.rst`) |
 
 No tag names a release; each is named by its commit. Release 1.0's
 sources (`rtl/`, `constraints/`, `tb/`, `design.json`, `model/`) are kept
@@ -233,9 +233,9 @@ Known limits, not failures of any check:
   of 30 in the draw `--seed 3` (one short of the bar), as release 1.0's
   bench does on release 1.0.
 - The ECO scripts in `eco/` repeat a few blocks of the release's flow
-  scripts (locking cells around detailed placement, the split-pin wire
-  removal, the picture's display settings), because the release's scripts
-  stay as released.
+  scripts and rules (locking cells around detailed placement, the split-pin
+  wire removal, the picture's display settings, the repair, final and GDS
+  rules of `flow/flow.mk`), because the release's scripts stay as released.
 
 - Setup at SS has 7.6 ps of slack, on a path from `u_dequeue.deq_room`
   into state bank 1's address that rests on the SRAMs' typical-only model.
