@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/sedge_iqm.toml
 SIGNOFF_THREADS := 8
+FUNCTION_NICE :=
 
 .PHONY: all test ci refmodel bench bench-mutants early reset-x signoff signoff-1.0 signoff-1.1 model clean
 
@@ -22,7 +23,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	$(FUNCTION_NICE) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 # Four-state reset check under Icarus
 reset-x:
@@ -36,6 +37,9 @@ early: $(FLOW_OUT)/5_gpl.odb
 # patched copy included
 ci: refmodel bench-mutants bench-cache bench-cache-bad reset-x gpl flow-check flow-check-bad early \
 	eco-refmodel eco-bench-mutants
+
+# The function runs yield the cores to the flow, which is CI's longest chain
+ci: FUNCTION_NICE := nice -n 10
 
 test: ci
 

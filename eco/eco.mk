@@ -45,7 +45,7 @@ eco-refmodel: $(ECO_OUT)/design.json
 	python3 -m pytest -q $(ECO_SRC)/model
 
 eco-bench-mutants: $(ECO_OUT)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
+	$(FUNCTION_NICE) signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
 
 # The ECO's stages, unless this make runs the release's rules on the ECO's
 # folder (below), where they would name the same files
