@@ -195,11 +195,11 @@ ended:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS sedge_iqm: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Nothing is open: ``signoff/pending`` is gone and no check failed. The tag
-``v1.0`` marks the commit that holds this record.
+Nothing is open: ``signoff/pending`` is gone and no check failed. Release
+1.0 is named by commit 93fb902, which holds this record. No tag was made.
 
-What was not run: ``make signoff`` again from a clean checkout at the
-tagged commit. Between the release run's commits and the tag, only the
+What was not run here: ``make signoff`` again from a clean checkout at
+commit 93fb902. Between the release run's commits and 93fb902, only the
 pending list, the sign-off record, the four-state reset bench's scan-bus
 widths and documents changed, and the two runs of the flow at 8 threads
 (the fifth route and this one) gave byte-equal routed databases.
