@@ -951,11 +951,15 @@ interface document and this one, and has these runs:
    * - hazards
      - same-queue operations at offsets 0 to 4 around a dequeue and its charge, a read answer in the cycle of a charge's request, and saturating grants around a charge
    * - limits_fill
-     - ``creq_ready`` held low, all descriptors in use
+     - ``creq_ready`` held low, all descriptors in use; in release 1.1 also eight rounds that free a few slots at a time while every slot is in use, after which the last slot must take a descriptor for an empty queue with credit within the latency limit and the block takes exactly one more
    * - limits_link
      - full ready FIFO, grant bursts at link rate to one bank, a lost grant and its retry, balance saturation, and deferred listings counted against the queues left unlisted
    * - late_grants (release 1.1)
      - LATE_GRANTS read back with exact counts after two grants to a queue that never requested, two grants to one queue in consecutive slots (the first answering a request, and again with a first grant that leaves a deficit), the same two pairs after a lost grant and its SCAN retry, a clearing write in the slot after a grant, a grant in the slot after a clearing write, a read in the slot after a grant, and the counter held at 65,535. Cells are put in consecutive slots by holding issue with ``creq_ready`` low behind nine reads, which fill the request FIFO past its hold-off level, until they wait in the link-operation FIFO above its watermark. Sign-off takes at most twelve runs, so late_grants follows latency in one simulation (``+test=latency,late_grants``). Every run compares LATE_GRANTS with the bench's own prediction wherever it reads the counters, exactly in workload and limits_link, and within a bound where a request and a grant of one queue race or a grant may be dropped.
+   * - lane_faults (release 1.1)
+     - follows lane_limits (``+test=lane_limits,lane_faults``): three missed markers on lane 1 and then two from the third marker after it locks again, so that only a third miss in a row drops lock; a third lane 0 buffer overflow eight words after the second, so that the read counts at the fills also differ in bit 3; and lane 3 crowded at a deskew restart, whose start word must give way at once although the others follow within the hold window
+   * - paused_listing (release 1.1)
+     - follows hazards (``+test=hazards,paused_listing``): 160 listed queues paused behind a blocker that fills the output buffer, then 320 enqueues streamed while each paused queue is dequeued as ineligible; every paused queue keeps both descriptors unchanged until its resume
    * - cache_fill
      - one-bank traffic beside a grant burst at link rate to 160 other queues of bank 0, which takes the cache to its mark; then grants cycling at link rate over 15 queues of bank 0 (one fewer than the mark) with none dropped, and over 17 queues with drops that LINK_DROPS counts exactly
 
@@ -983,11 +987,37 @@ workload, where all 1,097 grants answered a request, 1,270 in limits_link, and
 every directed count in late_grants. Coverage was 99.80% of lines and 98.92%
 of branches, the bench caught 30 of 30 mutants and 20 of 20 in control logic,
 and the twelve runs took 3.6 s, 0.80 s of it in test=latency,late_grants.
-With the review draw ``--seed 3`` it caught 25 of 30, one short of the bar, as
-release 1.0's bench does on release 1.0. Those survivors lie in the lane
-receivers and readers, the descriptor store, the cache's retirement order and
-one term of the credit engine that is redundant, since a grant that overflows
-always leaves a positive sum.
+
+With the review draw ``--seed 3`` that bench caught 25 of 30, one short of the
+bar, as release 1.0's bench does on release 1.0. Release 1.0's bench stays as
+released, but release 1.1's bench has three more cases for those survivors
+(lane_faults, paused_listing and the free-slot rounds of limits_fill, in the
+table above), and now catches 28 of 30 in the draw ``--seed 3`` (19 of 20 in
+control logic) and still 30 of 30 and 20 of 20 in the sign-off draw, with
+the same coverage and 3.8 s for the twelve runs. Each new case was run
+against the RTL with its mutant put in by hand and failed. Three mutants of
+the draw ``--seed 3`` survive, and none can be seen from the ports by the
+reasoning below, which is not a proof:
+
+- An inverted ``bank_writable`` test on the two write-buffer entries of
+  descriptor bank 3 only makes a buffer that holds one entry refuse a
+  descriptor unless no ENQ issued in the two cycles before. A buffer holds
+  two entries only after a link write, which follows its ENQ by a cycle, so
+  the change delays the binding of a bank 3 slot by about a cycle, inside
+  the latency limit.
+- A write-buffer entry of descriptor bank 0 that keeps its valid flag
+  through a core reset drains within two cycles of the reset's end, while no
+  operation can run. It leaves at most two rows of the lower half with old
+  data, which no dequeue reads, since every slot is written again at its
+  next allocation.
+- A cache entry's age row rewritten in cycles that allocate nothing is read
+  only when that entry is valid and may retire, and an entry becomes valid
+  only by an allocation, which writes the same row in both designs.
+
+The term of the credit engine that the draw also reached (a grant that
+overflows always leaves a positive sum) was proved redundant by a SAT
+compare of the two versions of ``iqm_credit``, and sign-off proved it
+equivalent too.
 
 The sign-off bench may not reach inside the design, so the cache occupancy is
 watched by a probe that only ``make bench-cache`` binds into

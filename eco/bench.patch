@@ -1,6 +1,27 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-25 18:24:11.226274173 +0000
++++ b/design.json	2026-12-25 18:24:11.230494257 +0000
+@@ -92,14 +92,14 @@
+       "+test=smoke",
+       "+test=workload",
+       "+test=one_class",
+-      "+test=latency",
++      "+test=latency,late_grants",
+       "+test=lanes",
+       "+test=reset_alone",
+       "+test=reset_min +verilator+rand+reset+2",
+-      "+test=hazards",
++      "+test=hazards,paused_listing",
+       "+test=limits_fill",
+       "+test=limits_link",
+-      "+test=lane_limits",
++      "+test=lane_limits,lane_faults",
+       "+test=cache_fill"
+     ]
+   },
 diff -ruN a/tb/iqm_tb_pkg.sv b/tb/iqm_tb_pkg.sv
---- a/tb/iqm_tb_pkg.sv	2026-12-25 10:42:44.652459385 +0000
-+++ b/tb/iqm_tb_pkg.sv	2026-12-25 10:52:13.354993977 +0000
+--- a/tb/iqm_tb_pkg.sv	2026-12-25 18:24:11.225425733 +0000
++++ b/tb/iqm_tb_pkg.sv	2026-12-25 18:24:11.229561157 +0000
 @@ -22,7 +22,8 @@
    localparam logic [11:0] REG_QUEUE_BALANCE = 12'h021;
    localparam logic [11:0] REG_QUEUE_STATE = 12'h022;
@@ -21,8 +42,8 @@ diff -ruN a/tb/iqm_tb_pkg.sv b/tb/iqm_tb_pkg.sv
    // Register reset values
    localparam logic [31:0] REQ_THRESHOLD_RESET = 32'h0001_0004;
 diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
---- a/tb/sedge_iqm_tb.sv	2026-12-25 10:42:44.652759909 +0000
-+++ b/tb/sedge_iqm_tb.sv	2026-12-25 12:05:53.657319756 +0000
+--- a/tb/sedge_iqm_tb.sv	2026-12-25 18:24:11.226090720 +0000
++++ b/tb/sedge_iqm_tb.sv	2026-12-25 18:24:11.230374031 +0000
 @@ -76,7 +76,10 @@
    localparam int CACHE_ENTRIES = 17;
    localparam int CACHE_HIGH_WATER = CACHE_ENTRIES - 1;
@@ -256,7 +277,37 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
      // One queue, three descriptors and one grant
      sched_auto = 1'b0;
      pick_queues(4, 2, queues);
-@@ -2204,6 +2331,10 @@
+@@ -2099,16 +2226,25 @@
+     pause_words[lane] = words;
+   endtask
+ 
+-  // Markers hidden on one lane for some metaframes in a row. Two misses keep
+-  // the lane locked and the next marker clears its suspect flag. The third
+-  // drops lock, and the lane locks again at the second marker after that.
+-  task automatic missed_markers(input int lane, input int count);
++  // Markers hidden on one lane for some metaframes in a row, from the given
++  // metaframe or else the one after next. Two misses keep the lane locked
++  // and the next marker clears its suspect flag. The third drops lock, and
++  // the lane locks again at the second marker after that.
++  longint      missed_first = 0;
++
++  task automatic missed_markers(input int lane, input int count, input longint from = -1);
+     longint first;
+     longint back;
+     int queues [$];
+     int lost;
+     quiesce_grants();
+     first = next_metaframe() + 1;
++    if (from >= 0) begin
++      if (from < first)
++        fail($sformatf("markers from metaframe %0d are already sent", from));
++      first = from;
++    end
++    missed_first = first;
+     lost = count == 3 ? 4 : count;
+     back = count == 3 ? first + 5 : first + count;
+     pick_queues(lost + 2, -1, queues);
+@@ -2204,6 +2340,10 @@
      claim_queues(45, -1, kept);
      claim_queues(24, -1, filler);
      claim_queues(12, -1, lost);
@@ -267,7 +318,97 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
      foreach (kept[index])
        place_probe(base - 24 + index, kept[index], 3000 + 7 * index, PROBE_APPLIED);
      foreach (filler[index])
-@@ -2539,6 +2670,7 @@
+@@ -2225,6 +2365,46 @@
+     check_counters("after a lane buffer overflow");
+   endtask
+ 
++  // The other lanes stop for 34 words, 72 words before the end of a
++  // metaframe, so that this lane's buffer fills and drops words. The
++  // suspect word after the drops restarts deskew shortly before the next
++  // metaframe, and this lane's start word then reaches its head with a
++  // crowded buffer. It must give way at once, although the other start
++  // words follow within the hold time (11 to 14 cycles later), so the link
++  // may deskew only at the metaframe after. The lane then waits 34 words
++  // to get back in step.
++  task automatic crowded_restart(input int lane);
++    longint first;
++    longint base;
++    int kept [$];
++    int lost [$];
++    quiesce_grants();
++    first = next_metaframe() + 1;
++    base = first * PAYLOAD_WORDS - 72;
++    claim_queues(4, -1, kept);
++    claim_queues(6, -1, lost);
++    place_probe(base - 100, kept[0], 2100, PROBE_APPLIED);
++    place_probe(base + 10, kept[1], 2200, PROBE_APPLIED);
++    for (int index = 0; index < 4; index++)
++      place_probe(first * PAYLOAD_WORDS + 2 + 4 * index, lost[index], 2300 + index, PROBE_DROPPED);
++    place_probe(first * PAYLOAD_WORDS + 600, lost[4], 2400, PROBE_DROPPED);
++    place_probe(first * PAYLOAD_WORDS + 1500, lost[5], 2500, PROBE_DROPPED);
++    place_probe((first + 1) * PAYLOAD_WORDS + 300, kept[2], 2600, PROBE_APPLIED);
++    place_probe((first + 1) * PAYLOAD_WORDS + 1500, kept[3], 2700, PROBE_APPLIED);
++    for (int other = 0; other < 4; other++)
++      if (other != lane)
++        pause_lane(other, base, 34);
++    expect_counter(CNT_DESKEW_RESTARTS, 1, 1);
++    wait_lanes_past(first * PAYLOAD_WORDS + 100);
++    pause_lane(lane, first * PAYLOAD_WORDS + 200, 34);
++    wait_lanes_past((first + 1) * PAYLOAD_WORDS + 1600);
++    release_grants();
++    settle();
++    kept = {kept, lost};
++    check_queues(kept, 0, $sformatf("lane %0d crowded at a restart", lane));
++    check_counters($sformatf("after lane %0d was crowded at a restart", lane));
++  endtask
++
+   // One lane's start word comes 35 words ahead of the others', and the lane
+   // then stops for 45 words, so its buffer stays nearly empty. Its head must
+   // still give way after the 24-cycle hold, and the link may deskew only at
+@@ -2287,6 +2467,42 @@
+         fail("the link transmitter ran out of cells");
+   endtask
+ 
++  // More lane cases, after lane_limits: missed markers on lane 1, a third
++  // lane 0 buffer overflow, and lane 3 crowded at a restart
++  task automatic run_lane_faults();
++    int queues [$];
++    int all [$];
++    if (!clocks_running) begin
++      configure_lanes_steady();
++      start_clocks();
++      bring_up();
++    end
++    pick_queues(64, -1, queues);
++    start_traffic(queues, 40);
++
++    // Three misses on lane 1, then two from the third marker after it locks
++    // again. Only a third miss in a row drops lock, whatever number of good
++    // markers came before the first.
++    missed_markers(1, 3);
++    missed_markers(1, 2, missed_first + 7);
++
++    // A third fill, eight words on from the second, so that the read count
++    // at the fill also differs in bit 3
++    lane_reset(0, 20.0, 0.0, 2);
++    lane_overflow(709);
++
++    crowded_restart(3);
++
++    drain(10000);
++    settle();
++    touched_queues(400, all);
++    check_queues(all, 0, "end of run");
++    check_counters("end of run");
++    for (int lane = 0; lane < 4; lane++)
++      if (lane_underruns[lane] != 0)
++        fail("the link transmitter ran out of cells");
++  endtask
++
+   task automatic run_reset_alone();
+     int queues [$];
+     int probes [$];
+@@ -2539,6 +2755,7 @@
      int blocker;
      int listed_paused;
      int listed_negative;
@@ -275,7 +416,7 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
      int first_delay;
      longint pause_sent;
      configure_lanes(1'b0);
-@@ -2645,14 +2777,17 @@
+@@ -2645,14 +2862,17 @@
      settle();
      check_queues(queues, 0, "negative grant around a dequeue");
  
@@ -295,7 +436,7 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
      settle();
      deq_ready_percent = 0;
      for (int index = 0; index < OUTPUT_BUFFER + 2; index++)
-@@ -2661,23 +2796,28 @@
+@@ -2661,23 +2881,28 @@
      wait_cycles(20);
      enqueue(listed_paused, 1000);
      enqueue(listed_negative, 1000);
@@ -326,7 +467,175 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
  
      // ON 1 and OFF 0, three descriptors and a small grant: the rest must
      // not strand after the first charge
-@@ -2951,8 +3091,10 @@
+@@ -2781,6 +3006,73 @@
+     check_counters("end of run");
+   endtask
+ 
++  // Listed queues paused while descriptors stream in. A blocker fills the
++  // output buffer, the queues behind it are paused, and the stream starts
++  // as the output buffer drains, so that every dequeue of a paused queue
++  // reads its head slot beside enqueues that write new descriptors. Each
++  // paused queue must keep its descriptors unchanged until its resume.
++  localparam int PAUSED_QUEUES = 160;
++
++  task automatic run_paused_listing();
++    int paused [$];
++    int streamed [$];
++    int blocker [$];
++    int all [$];
++    if (!clocks_running) begin
++      configure_lanes(1'b0);
++      start_clocks();
++      bring_up();
++    end
++    sched_auto = 1'b0;
++    claim_queues(1, -1, blocker);
++    claim_queues(PAUSED_QUEUES, -1, paused);
++    claim_queues(32, -1, streamed);
++    send_grant(blocker[0], 100000);
++    foreach (paused[index])
++      send_grant(paused[index], 100000);
++    foreach (streamed[index])
++      send_grant(streamed[index], 400000);
++    settle();
++
++    deq_ready_percent = 0;
++    for (int index = 0; index < OUTPUT_BUFFER + 2; index++)
++      enqueue(blocker[0], 100);
++    wait_enqueued();
++    wait_cycles(20);
++    foreach (paused[index]) begin
++      enqueue(paused[index], random_range(64, 1518));
++      enqueue(paused[index], random_range(64, 1518));
++    end
++    wait_enqueued();
++    wait_cycles(40);
++    foreach (paused[index])
++      send_flow(paused[index], 1'b1);
++    settle();
++
++    for (int index = 0; index < 2 * PAUSED_QUEUES; index++)
++      enqueue(streamed[index % 32], random_range(64, 1518));
++    deq_ready_percent = 100;
++    wait_enqueued();
++    foreach (streamed[index])
++      wait_empty(streamed[index], 2000);
++    wait_empty(blocker[0], 400);
++    foreach (paused[index])
++      if (queue_count[paused[index]] != 2) begin
++        fail($sformatf("paused queue %0d holds %0d descriptors, expected 2", paused[index], queue_count[paused[index]]));
++        break;
++      end
++    check_queues(paused, 0, "paused queues after their listings came up");
++
++    foreach (paused[index])
++      send_flow(paused[index], 1'b0);
++    foreach (paused[index])
++      wait_empty(paused[index], 2000);
++    settle();
++    all = {blocker, paused, streamed};
++    check_queues(all, 0, "end of run");
++    check_counters("end of run");
++  endtask
++
+   // creq_ready held low, then every descriptor slot in use
+   task automatic run_limits_fill();
+     int queues [$];
+@@ -2853,6 +3145,7 @@
+     if (enqueued - accepted != DESCRIPTOR_SLOTS)
+       fail($sformatf("block took %0d descriptors with no credit anywhere, expected %0d",
+                      enqueued - accepted, DESCRIPTOR_SLOTS));
++    reuse_slots(queues, all);
+     sched_hold = 1'b0;
+     drain(3 * DESCRIPTOR_SLOTS);
+     settle();
+@@ -2862,6 +3155,85 @@
+     check_counters("end of run");
+   endtask
+ 
++  // Slots freed while every slot is in use, a few at a time. Each round
++  // serves one descriptor from each of some held queues, so that freed
++  // slots queue up for reuse and spill back to the free lists, and then
++  // offers descriptors until one slot is left. That slot must take a
++  // descriptor for an empty queue with credit, which leaves within the
++  // latency limit, and the block must then take exactly one more and hold
++  // the next one.
++  localparam int REUSE_ROUNDS = 8;
++
++  task automatic reuse_slots(input int held [$], output int used [$]);
++    int waiting;
++    int credited;
++    int served;
++    int freed;
++    int latency;
++    longint start;
++    longint mark;
++    longint taken;
++    claim_queues(2, -1, used);
++    waiting = used[0];
++    credited = used[1];
++    send_grant(credited, 100000);
++    settle();
++    served = 0;
++    for (int round = 0; round < REUSE_ROUNDS; round++) begin
++      freed = 7 + round % 6;
++
++      // One descriptor from each of the next held queues
++      mark = dequeued;
++      for (int index = 0; index < freed; index++) begin
++        send_grant(held[served % held.size()], 1 - balance_model[held[served % held.size()]]);
++        served++;
++      end
++      start = cycle;
++      while (dequeued - mark < freed && cycle - start < 4000)
++        @(posedge core_clk);
++      if (dequeued - mark != freed)
++        fail($sformatf("round %0d: %0d of %0d held queues served one descriptor", round, dequeued - mark, freed));
++      settle();
++
++      // The descriptor held from the last round took one slot
++      for (int index = 0; index < freed - 2; index++)
++        enqueue(waiting, 64);
++      wait_enqueued();
++      wait_cycles(40);
++      if (outstanding != DESCRIPTOR_SLOTS - 1)
++        fail($sformatf("round %0d: %0d descriptors held, expected %0d", round, outstanding, DESCRIPTOR_SLOTS - 1));
++
++      // The last slot, to an empty queue with credit
++      mark = enqueued;
++      enqueue(credited, 64);
++      start = cycle;
++      while (enqueued == mark && cycle - start < 200)
++        @(posedge core_clk);
++      if (enqueued == mark) begin
++        fail($sformatf("round %0d: a descriptor was not taken with one slot free", round));
++        continue;
++      end
++      taken = queue_enqueue_cycle[credited];
++      while (queue_count[credited] > 0 && cycle - taken < 200)
++        @(posedge core_clk);
++      latency = int'(last_dequeue_cycle - taken);
++      if (queue_count[credited] > 0)
++        fail($sformatf("round %0d: the descriptor in the last free slot did not leave in 200 cycles", round));
++      else if (latency > LATENCY_LIMIT)
++        fail($sformatf("round %0d: the descriptor in the last free slot took %0d cycles to leave", round, latency));
++
++      // Its slot takes one more, and the next one waits
++      enqueue(waiting, 64);
++      enqueue(waiting, 64);
++      wait_cycles(300);
++      if (outstanding != DESCRIPTOR_SLOTS)
++        fail($sformatf("round %0d: %0d descriptors held after the slots were reused, expected %0d",
++                       round, outstanding, DESCRIPTOR_SLOTS));
++      if (enq_plan.size() != 0 || !enq_valid)
++        fail($sformatf("round %0d: the next descriptor was not held with every slot in use", round));
++    end
++  endtask
++
+   // Charges that find the ready FIFO full. An eligible queue that is left
+   // unlisted was refused a listing after the counter was cleared, and every
+   // refusal counts, so LISTING_DEFERRED cannot read below the number of
+@@ -2951,8 +3323,10 @@
      foreach (all[index])
        if (queue_bank(13'(all[index])) == 0 && burst.size() < count)
          burst.push_back(all[index]);
@@ -338,7 +647,7 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
      settle();
    endtask
  
-@@ -2969,8 +3111,10 @@
+@@ -2969,8 +3343,10 @@
      settle();
      pick_queues(16 * width + 64, -1, all);
      foreach (all[index])
@@ -350,7 +659,7 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
      for (int round = 0; round < rounds; round++)
        foreach (ring_queues[index])
          send_probe(ring_queues[index], 1, PROBE_APPLIED);
-@@ -2990,6 +3134,7 @@
+@@ -2990,6 +3366,7 @@
      if (applied != longint'(width * rounds - drops))
        fail($sformatf("grants cycling over %0d queues: %0d applied and %0d counted as dropped, of %0d",
                       width, applied, drops, width * rounds));
@@ -358,7 +667,7 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
    endtask
  
    // Reads the burst's queues back, with no traffic on their bank, so that
-@@ -3013,6 +3158,7 @@
+@@ -3013,6 +3390,7 @@
      if (drops != zeros)
        fail($sformatf("LINK_DROPS reads %0d but %0d grants were lost", drops, zeros));
      expect_counter(CNT_LINK_DROPS, zeros, zeros);
@@ -366,7 +675,7 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
    endtask
  
    // Full ready FIFO, grant burst to one bank, lost grant, saturation
-@@ -3099,6 +3245,229 @@
+@@ -3099,6 +3477,229 @@
      clear_each_counter();
    endtask
  
@@ -596,7 +905,7 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
    // Top
  
    task automatic start_clocks();
-@@ -3125,41 +3494,28 @@
+@@ -3125,41 +3726,30 @@
      $finish;
    endtask
  
@@ -639,6 +948,8 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
 +      "limits_link": return 160000.0;
 +      "lane_limits": return 200000.0;
 +      "cache_fill": return 80000.0;
++      "paused_listing": return 40000.0;
++      "lane_faults": return 120000.0;
 +      "late_grants": return 200000.0;
 +      "relist_peak": return 900000.0;
 +      default: return 60000.0;
@@ -659,11 +970,13 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
        "smoke": run_smoke();
        "workload": run_throughput(1024, -1, 20000, 97, 1'b1);
        "one_class": begin
-@@ -3175,9 +3531,50 @@
+@@ -3175,9 +3765,52 @@
        "limits_link": run_limits_link();
        "lane_limits": run_lane_limits();
        "cache_fill": run_cache_fill();
 +      "late_grants": run_late_grants();
++      "paused_listing": run_paused_listing();
++      "lane_faults": run_lane_faults();
        "relist_peak": run_relist_peak();
 -      default: fail($sformatf("no run named %s", test_name));
 +      default: fail($sformatf("no run named %s", name));
@@ -711,14 +1024,3 @@ diff -ruN a/tb/sedge_iqm_tb.sv b/tb/sedge_iqm_tb.sv
      finish_run();
    end
  
---- a/design.json	2026-12-25 10:42:44.627634856 +0000
-+++ b/design.json	2026-12-25 10:54:00.907756659 +0000
-@@ -92,7 +92,7 @@
-       "+test=smoke",
-       "+test=workload",
-       "+test=one_class",
--      "+test=latency",
-+      "+test=latency,late_grants",
-       "+test=lanes",
-       "+test=reset_alone",
-       "+test=reset_min +verilator+rand+reset+2",

@@ -229,9 +229,12 @@ Known limits, not failures of any check:
   or two passes. The review of release 1.1 found it (`doc/design_review.rst`),
   the specification lists it under Requests, and no bench run covers it.
   Release 1.1 changes only the counter and leaves it.
-- Release 1.1's bench catches 30 of 30 mutants in the sign-off draw, but 25
-  of 30 in the draw `--seed 3` (one short of the bar), as release 1.0's
-  bench does on release 1.0.
+- Release 1.0's bench catches 25 of 30 mutants in the draw `--seed 3` (one
+  short of the bar) and stays as released. Release 1.1's bench has three
+  more cases for those survivors and catches 28 of 30 in that draw and 30
+  of 30 in the sign-off draw. Three mutants of the draw `--seed 3` survive
+  it, which reasoning, not a proof, puts out of reach of the ports
+  (specification, Verification).
 - The ECO scripts in `eco/` repeat a few blocks of the release's flow
   scripts and rules (locking cells around detailed placement, the split-pin
   wire removal, the picture's display settings, the repair, final and GDS
