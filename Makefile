@@ -44,13 +44,15 @@ ci: FUNCTION_NICE := nice -n 10
 test: ci
 
 # Every result from a clean checkout: release 1.0's flow to GDS and hand-off
-# views, then its sign-off beside the build of release 1.1 on its database,
-# and then 1.1's sign-off. Each release gets the whole sign-off run and the
-# project's own checks, each seen to fail once on a bad input. All of them
-# run, and the target fails if any failed.
+# views, then its sign-off beside the first stages of release 1.1 on its
+# database, then the rest of 1.1 and its sign-off. Each release gets the
+# whole sign-off run and the project's own checks, each seen to fail once on
+# a bad input. All of them run, and the target fails if any failed.
+# The ECO's detailed route peaks near 34 GB and was killed by the kernel
+# beside 1.0's sign-off on a 47 GB machine, so it waits for that sign-off.
 signoff: views
 	status=0; \
-	$(MAKE) -k -j 2 --output-sync=line signoff-1.0 eco-views || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-1.0 eco-change || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	exit $$status
 
