@@ -723,13 +723,14 @@ final database:
    with 5 ps of setup and hold margin so that it leaves release 1.0's paths
    alone, and the release's final, GDS and view stages follow.
 
-On a copy of release 1.0's final database the change added 910 cells (17
+In the release run of release 1.1, the change added 910 cells (17
 flops, 877 gates and 16 buffers at released pins), removed 494 released
 gates, resized and moved none, and routed 2,292 nets again. Setup at SS is
 +8.5 ps and hold at FF +5.9 ps, and ``signoff run
 signoff/sedge_iqm_eco.toml --release`` gives SIGNOFF PASS with 31 checks
-passed and antenna, levels and faults not applicable (``runs/eco.rst``). The 17 new flops lengthen scan chain 10 from 514 to 531
-flops. The one-commit release run of release 1.1 has not been made yet.
+passed and antenna, levels and faults not applicable (``runs/eco.rst``,
+``runs/release_1_1.rst``). The 17 new flops lengthen scan chain 10 from 514
+to 531 flops.
 
 The block carries no spare cells, so no change to it can be made in metal
 alone. Release 1.1 needs new cells in the base layers, and its GDS differs
