@@ -232,6 +232,10 @@ of memory beside 1.0's sign-off and was killed, and make ran the route again
 alone when 1.1's sign-off needed it. Commit 06f72dc orders the route after
 1.0's sign-off, and that order has not yet run as a whole `make signoff`.
 
+Open: a whole `make signoff` at one commit with that order, ending with exit
+status 0 (about 5 h 40 min at 8 threads). CI's time with its function runs
+at lower priority (03cd413) has not been measured on an idle machine.
+
 Known limits, not failures of any check:
 
 - Release 1.0 and 1.1 lose a request word when a configuration read merges
