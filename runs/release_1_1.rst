@@ -165,15 +165,18 @@ Release verdicts
 ----------------
 
 ``signoff run --release -j 4``, each into its own folder, in the release
-run's clone at 7af5e1c on its final databases, after the run:
+run's clone at 7af5e1c on its final databases, once each release's sign-off
+in the run had ended:
 
 .. code-block:: text
 
    signoff run signoff/sedge_iqm.toml --release
    SIGNOFF PASS sedge_iqm: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.1's ``signoff run signoff/sedge_iqm_eco.toml --release`` on the
-clone's final database was still running when this record was written.
+.. code-block:: text
+
+   signoff run signoff/sedge_iqm_eco.toml --release
+   SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults
 
 Not run in this run: ``make bench-cache``, ``make bench-relist``, ``make
 bench-gates`` and ``make model`` on the patched copy, as in ``eco.rst``.

@@ -114,7 +114,7 @@ every figure below is the release run's. Limits are those of release 1.0.
 | scan chains (own check) | 20 chains, 123 to 531 flops (chain 10 takes the 17 new flops), one domain each; flush passes, 595 shifts |
 | power at TT | 178.6 mW |
 | cell area | 9,011 um2 (1.0: 8,970) |
-| sign-off | `SIGNOFF PASS sedge_iqm_eco: 30 passed` with `--record`; `SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults` with `--release` |
+| sign-off | `SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults` in `make signoff` and again with `--release` |
 
 ## Documents
 
@@ -224,9 +224,8 @@ databases equal to 1.0's release run, and `SIGNOFF PASS sedge_iqm_eco: 31
 passed; not applicable: antenna, levels, faults` for 1.1, with every own
 check passing on both final databases and every bad input failing as it
 must (`runs/release_1_1.rst`). `signoff run --release` on the clone's final
-databases gives `SIGNOFF PASS sedge_iqm: 30 passed` for 1.0, and 1.1's was
-still running at this commit (on the development run's equal database it
-passed with 31). The make itself
+databases gives `SIGNOFF PASS sedge_iqm: 30 passed` for 1.0 and `SIGNOFF
+PASS sedge_iqm_eco: 31 passed` for 1.1. The make itself
 ended with exit status 1: its first attempt at 1.1's detailed route ran out
 of memory beside 1.0's sign-off and was killed, and make ran the route again
 alone when 1.1's sign-off needed it. Commit 06f72dc orders the route after
