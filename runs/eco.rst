@@ -6,9 +6,9 @@ GDS and view stages by the rules of commit 8950f1e, which run the same
 scripts), at 8 threads, on a copy of the final database of release 1.0's
 release run (``runs/release.rst``), then ``signoff run
 signoff/sedge_iqm_eco.toml --record`` and ``--release`` and the project's own
-checks. The release run of 1.1, one ``make signoff`` from a clean checkout at
-commit 7af5e1c (``release_1_1.rst``), made databases equal to this run's by
-MD5 sum and the same sign-off figures.
+checks. Both release runs of 1.1, each one ``make signoff`` from a clean
+checkout (at commits 7af5e1c and e115aaa, ``release_1_1.rst``), made
+databases equal to this run's by MD5 sum and the same sign-off figures.
 
 The patch
 ---------

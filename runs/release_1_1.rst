@@ -2,44 +2,35 @@ Release 1.1 release run
 =======================
 
 Run: one ``make signoff`` in a clean clone of the repository at commit
-7af5e1c, with an empty build folder and 8 threads, started at 16:27 UTC and
-ended at 22:00 (5 h 33 min). The clone was not changed while the run went
-on. It built release 1.0 to its hand-off views, ran 1.0's whole ``signoff
-run`` and the project's own checks beside the build of release 1.1 on 1.0's
-final database, and then ran 1.1's whole ``signoff run`` and the same
-checks.
+e115aaa, with an empty build folder and 8 threads, started at 22:53 UTC on
+25 December 2026 and ended at 04:24 on 26 December (5 h 30 min), with exit
+status 0. The clone was not changed while the run went on. It built
+release 1.0 to its hand-off views, ran 1.0's whole ``signoff run`` and the
+project's own checks beside the first stages of release 1.1 on 1.0's final
+database (synthesis, compare, boundary slack, the change's edits), then
+1.1's detailed route alone, and then the rest of 1.1, its whole ``signoff
+run`` and the same checks. This is the order of commit 06f72dc, run as a
+whole for the first time; nothing was killed or run twice. The kernel log
+holds no out-of-memory kill since the earlier run's (below), and 1.1's
+detailed route reported a peak of 34,054 MB.
 
 Release 1.0's databases are equal by MD5 sum to those of 1.0's release run
-(``release.rst``) at every stage from synthesis to the final database,
-except the global-routing database, whose bytes differ here as they did in
-1.0's release run, while the detailed route made from it is equal. The two GDS files differ only in
-their library and structure date records (one BGNLIB and 208 BGNSTR
-records, compared record by record), and the abstract LEF is equal. Release
-1.1's databases are equal by MD5 sum to those of the development run in
-``eco.rst`` (synthesis, changed registers, boundary slack, the change's
-edits, the routed, repaired and final databases).
+(``release.rst``) and of the earlier run at 7af5e1c at every stage from
+synthesis to the final database, except the global-routing database, whose
+bytes differ as they did before, while the detailed route made from it is
+equal. The final extraction differs from the earlier run's only in its
+``*DATE`` line, and the abstract LEF is equal; the same holds for 1.1's
+final extraction. Release 1.1's databases
+(synthesis, the change's start, routed, repaired and final) are equal by MD5
+sum to those of the earlier run and of the ECO's development run in
+``eco.rst``, and 1.1's abstract LEF equals 1.0's (``cmp`` in ``make
+eco-views``: ``eco: the ECO's LEF and pin order equal release 1.0's``).
 
-One stage was killed
---------------------
-
-The first attempt at release 1.1's detailed route ran beside release 1.0's
-sign-off, and the kernel's out-of-memory killer stopped it in its first routing iteration:
-
-.. code-block:: text
-
-   Out of memory: Killed process 13459 (openroad.bin) total-vm:31482996kB, anon-rss:30358048kB
-   make[2]: *** [flow/stage.mk:16: stage] Killed
-   make[1]: *** [eco/eco.mk:126: build/eco/flow/10_route.odb] Error 2
-
-The route peaks near 34 GB (33.7 GB in the development run), and the
-machine has 47 GB. Just after the kill, 1.0's sign-off still held 11 GB.
-The first sub-make runs with ``-k``, so 1.0's
-sign-off and checks went on to the end. The second sub-make, for 1.1's
-sign-off, found the routed database missing and ran the route again, alone,
-and everything after it passed. ``make signoff`` therefore ended with exit
-status 1, for the killed attempt only. Commit 06f72dc makes the route wait
-for 1.0's sign-off (only the ECO's synthesis, compare and change stages run
-beside it). That order has not run as a whole yet.
+What changed from the earlier run's commit 7af5e1c to e115aaa: release
+1.1's bench gained three directed cases (3661952), ``make signoff`` runs
+1.1's route after 1.0's sign-off (06f72dc), CI's function runs take nice 10
+(03cd413), and documents. No RTL, constraint or flow script of either
+release changed.
 
 Stages and times
 ----------------
@@ -51,50 +42,47 @@ Stages and times
      - Ended (UTC)
      - Result
    * - 1.0 synthesis to global placement
-     - 16:44
+     - 23:11
      - 49,989 cells at synthesis
    * - 1.0 placement, tree, repair
-     - 17:03
+     - 23:31
      -
    * - 1.0 global routing
-     - 17:23
+     - 23:50
      - no overflow
    * - 1.0 detailed routing
-     - 18:28
+     - 01:01
      - 0 violations
    * - 1.0 ECO stage
-     - 19:20
-     - 67 cells resized, 42 pin swaps, 3 hold buffers (as in 1.0's release run)
+     - 01:52
+     - as in 1.0's release run (database equal)
    * - 1.0 final, GDS, views
-     - 19:33
+     - 02:04
      - setup +7.6 ps, hold +5.9 ps on the final extraction
-   * - 1.0 whole ``signoff run``
-     - 19:58
-     - ``SIGNOFF PASS sedge_iqm: 30 passed``
-   * - 1.0 own checks and their bad inputs
-     - 20:05
-     - all passed
-   * - 1.1 synthesis, compare, boundary slack, change
-     - 19:40
+   * - 1.1 synthesis, compare, boundary slack, change (beside 1.0's sign-off)
+     - 02:11
      - 33 registers changed or new; 910 cells in, 494 out
-   * - 1.1 first detailed route
-     - 19:48
-     - killed (above)
-   * - 1.1 detailed route, again
-     - 20:56
-     - 0 violations
+   * - 1.0 whole ``signoff run``
+     - 02:28
+     - ``SIGNOFF PASS sedge_iqm: 30 passed``
+   * - 1.0 own checks, their bad inputs, four-state reset
+     - 02:35
+     - all passed
+   * - 1.1 detailed route, alone
+     - 03:24
+     - 0 violations; peak 34,054 MB
    * - 1.1 repair, final, GDS
-     - 21:02
+     - 03:30
      - setup +8.5 ps, hold +5.9 ps; nothing to repair
    * - 1.1 views
-     - 21:13
+     - 03:41
      - LEF and pin order equal to 1.0's
    * - 1.1 whole ``signoff run``
-     - 21:45
+     - 04:09
      - ``SIGNOFF PASS sedge_iqm_eco: 31 passed``
-   * - 1.1 own checks and their bad inputs
-     - 22:00
-     - all passed; ``make signoff`` ended with exit status 1 (the killed route)
+   * - 1.1 own checks, their bad inputs, four-state reset
+     - 04:24
+     - all passed; ``make signoff`` ended with exit status 0
 
 Sign-off
 --------
@@ -104,19 +92,33 @@ sedge_iqm: 30 passed; not applicable: frozen, antenna, levels, faults``, with
 every figure within its record (``record``: 19 of 19 items) and setup and
 hold of +7.6 ps and +5.9 ps, as in 1.0's release run. Its own checks passed
 as in ``release.rst`` (core_clk skew 44.5 ps and insertion 340.8 ps at SS,
-SLVT 9.17%, 578 scan shifts), and every bad input failed as it must.
+SLVT 9.17%, 578 scan shifts, Gray buses passed), and every bad input failed
+as it must.
 
 Release 1.1's whole ``signoff run`` ended:
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 221 s
-   PASS  slack        36 of 36 items passed, 354 s
-   PASS  drc          3 of 3 items passed, 1897 s
+   PASS  frozen       7 of 7 items passed, 210 s
+   PASS  bench        19 of 19 items passed, 249 s
+   PASS  slack        36 of 36 items passed, 352 s
+   PASS  gatesim      24 of 24 items passed, 670 s
+   PASS  mutants      2 of 2 items passed, 1354 s
+   PASS  drc          3 of 3 items passed, 1657 s
    PASS  goals        11 of 11 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    figures: ... cell_area_um2=9011 wire_length_um=6.6802e+05 power_mw=178.64 period_ns=1.176 setup_slack_ns=0.008504 hold_slack_ns=0.005924 ...
    SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every figure of 1.1's report (``report.json``, compared key by key) equals
+the earlier run's, except the bench's simulation time, the share of a run
+in which the bench holds core_rst_n low (0.0119 to 0.179%, was 0.0171 to
+0.179%), and the names of the two bench items that now run the new cases
+(``run/test=lane_limits,lane_faults`` and
+``run/test=hazards,paused_listing``, at gate level too). Input hashes differ
+for the patched bench and its ``design.json`` (the two test lists), the
+synthesized netlist (its source attributes name the build folder) and the
+GDS (its date records).
 
 .. list-table:: Release 1.1 figures of this run
    :header-rows: 1
@@ -154,19 +156,17 @@ Release 1.1's whole ``signoff run`` ended:
    * - power at TT, cell area
      - 178.6 mW, 9,011 um2
 
-The abstract LEF and the pin order of 1.1's views equal 1.0's (``cmp`` in
-``make eco-views``: ``eco: the ECO's LEF and pin order equal release
-1.0's``). The four-state reset check passed on the patched RTL, and every
-bad input of 1.1's checks failed as it must, the functional compare's among
-them (a patched netlist with one gate altered must show registers changed
-beyond the ECO's 33, and showed 1,738 more).
+The four-state reset check passed on the patched RTL, and every bad input
+of 1.1's checks failed as it must, the functional compare's among them.
 
 Release verdicts
 ----------------
 
 ``signoff run --release -j 4``, each into its own folder, in the release
-run's clone at 7af5e1c on its final databases, once each release's sign-off
-in the run had ended:
+run's clone at e115aaa on its final databases. Release 1.0's started once
+1.1's detailed route had ended (03:24) and ran beside 1.1's final stages
+and sign-off to 04:11; 1.1's started at 04:03, in the last minutes of 1.1's own
+sign-off in the run, and ran beside 1.1's own checks to 04:56:
 
 .. code-block:: text
 
@@ -180,8 +180,27 @@ in the run had ended:
 
 Not run in this run: ``make bench-cache``, ``make bench-relist``, ``make
 bench-gates`` and ``make model`` on the patched copy, as in ``eco.rst``.
-The bench cases added after 7af5e1c (commit 3661952) are not part of this
-run; ``signoff run signoff/sedge_iqm_eco.toml --only
-lock,design,bench,coverage,mutants`` on them gave 30 of 30 and 20 of 20
-mutants, 99.80% of lines and 98.92% of branches, and 28 of 30 in the draw
-``--seed 3``, and CI runs them on every landing.
+
+The earlier run at 7af5e1c
+--------------------------
+
+A first release run, one ``make signoff`` in a clean clone at commit
+7af5e1c (16:27 to 22:00 UTC on 25 December, 5 h 33 min), gave the same
+verdicts and, apart from the bench's (above), the same figures, but ended with exit status 1. Its first attempt at
+1.1's detailed route ran beside release 1.0's sign-off, and the kernel's
+out-of-memory killer stopped it in its first routing iteration:
+
+.. code-block:: text
+
+   Out of memory: Killed process 13459 (openroad.bin) total-vm:31482996kB, anon-rss:30358048kB
+   make[2]: *** [flow/stage.mk:16: stage] Killed
+   make[1]: *** [eco/eco.mk:126: build/eco/flow/10_route.odb] Error 2
+
+The route peaks near 34 GB, the machine has 47 GB, and just after the kill
+1.0's sign-off still held 11 GB. The first sub-make ran with ``-k``, so
+1.0's sign-off and checks went on to the end, and the second sub-make ran
+the route again, alone, before 1.1's sign-off. Commit 06f72dc made the route
+wait for 1.0's sign-off, the order of the run above. That run's
+``signoff run --release`` gave ``SIGNOFF PASS sedge_iqm: 30 passed`` and
+``SIGNOFF PASS sedge_iqm_eco: 31 passed`` on its databases, and its bench
+did not hold the cases of 3661952.

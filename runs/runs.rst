@@ -381,7 +381,7 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router; sign-off DRC passed
      - 9,011 of cells, the sign-off's count
      - ``eco.rst``
-   * - release 1.1 release run, release 1.0's part
+   * - release 1.1 first release run (exit status 1, a route killed for memory), release 1.0's part
      - 7af5e1c
      - GDS, views, whole ``signoff run`` (``sedge_iqm``)
      - +7.6
@@ -391,8 +391,28 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router; sign-off DRC passed
      - 8,970 of cells, the sign-off's count (databases equal to 1.0's release run)
      - ``release_1_1.rst``
-   * - release 1.1 release run, release 1.1's part
+   * - release 1.1 first release run (exit status 1, a route killed for memory), release 1.1's part
      - 7af5e1c
+     - GDS, views, whole ``signoff run`` (``sedge_iqm_eco``)
+     - +8.5
+     - 0
+     - +5.9
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 9,011 of cells, the sign-off's count (databases equal to the ECO's development run)
+     - ``release_1_1.rst``
+   * - release 1.1 release run (exit status 0), release 1.0's part
+     - e115aaa
+     - GDS, views, whole ``signoff run`` (``sedge_iqm``)
+     - +7.6
+     - 0
+     - +5.9
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 8,970 of cells, the sign-off's count (databases equal to 1.0's release run)
+     - ``release_1_1.rst``
+   * - release 1.1 release run (exit status 0), release 1.1's part
+     - e115aaa
      - GDS, views, whole ``signoff run`` (``sedge_iqm_eco``)
      - +8.5
      - 0

@@ -20,13 +20,14 @@ state pipeline (blue).
 | Release | Commit | What changed | Built by |
 |---|---|---|---|
 | 1.0 | 93fb902 | the block as first handed off | the release run, `make signoff` from a clean clone (`runs/release.rst`) |
-| 1.1 | 7af5e1c | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the release run, `make signoff` from a clean clone (`runs/release_1_1.rst`); the ECO's development run in `runs/eco.rst` |
+| 1.1 | e115aaa | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the release run, `make signoff` from a clean clone (`runs/release_1_1.rst`); the ECO's development run in `runs/eco.rst` |
 
-No tag names a release; each is named by its commit. After 7af5e1c,
-release 1.1's bench gained three directed cases (commit 3661952, below),
-`make signoff` runs 1.1's detailed route after 1.0's sign-off instead of
-beside it (06f72dc), and CI's function runs yield the cores to its flow
-(03cd413). The RTL, constraints and flow scripts of both releases are those
+No tag names a release; each is named by the commit of its release run.
+Release 1.1's first release run, at 7af5e1c, gave the same verdicts but
+ended with exit status 1 (Status). Commit e115aaa adds three directed bench
+cases (3661952), runs 1.1's detailed route after 1.0's sign-off in `make
+signoff` instead of beside it (06f72dc), and lets CI's function runs yield
+the cores to its flow (03cd413); 1.1's release run ran at e115aaa. The RTL, constraints and flow scripts of both releases are those
 of their release runs. Release 1.0's
 sources (`rtl/`, `constraints/`, `tb/`, `design.json`, `model/`) are kept
 as released, so that `make` still rebuilds its database exactly, and release
@@ -86,10 +87,11 @@ path at SS (+7.6 ps) ends at state bank 1's address and is one of them.
 ## Targets and results, release 1.1
 
 Run: the release run of 1.1, one `make signoff` in a clean clone at commit
-7af5e1c with an empty build folder and 8 threads, which rebuilt release 1.0
-and its sign-off on the way (`runs/release_1_1.rst`). Its databases are
-equal by MD5 sum to those of the ECO's development run (`runs/eco.rst`), and
-every figure below is the release run's. Limits are those of release 1.0.
+e115aaa with an empty build folder and 8 threads, ending with exit status
+0, which rebuilt release 1.0 and its sign-off on the way
+(`runs/release_1_1.rst`). Its databases are equal by MD5 sum to those of the
+ECO's development run (`runs/eco.rst`), and every figure below is the
+release run's. Limits are those of release 1.0.
 
 | Target | Result |
 |---|---|
@@ -104,7 +106,7 @@ every figure below is the release run's. Limits are those of release 1.0.
 | clock-pin slew at TT | 51.7 ps, 0 of 8,723 pins over |
 | slew, capacitance | 0 pins over; worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF |
 | equivalence | the final netlist equals the patched synthesis (`equiv`) and the patched RTL (`rtl`: 8,898 of 8,899 registers proved, one on random runs) |
-| bench, coverage, mutants on the patched copy | 19 of 19; 99.8% lines, 98.9% branches; 30 of 30 and 20 of 20 mutants (the bench of 7af5e1c; with the three cases of 3661952 the same, and 28 of 30 in the draw `--seed 3`) |
+| bench, coverage, mutants on the patched copy | 19 of 19; 99.8% lines, 98.9% branches; 30 of 30 and 20 of 20 mutants (28 of 30 in the draw `--seed 3`, in a run of its own at 3661952) |
 | throughput, one bank, latency | 95.14%, 63.80%, 8 cycles |
 | gate-level bench on the final netlist | 24 of 24 items (`signoff run`, gatesim) |
 | skew and insertion delay (own check) | core_clk 44.1 / 340.5 ps at SS, 31.3 / 231.8 ps at FF; lane clocks at most 26.6 / 99.0 ps (limits 80 and 350 ps) |
@@ -156,9 +158,9 @@ first stages of release 1.1 on its final database (synthesis, the
 functional compare and the change). 1.1's detailed route, which peaks near
 34 GB, follows alone, and then its views, whole `signoff run` and the same
 checks. The target fails if any of them fails. On the release run of 1.1 at
-8 threads, release 1.0 took 3 h 6 min to its views and 32 min more to its
-sign-off and checks, and the whole target 5 h 33 min, with a killed first attempt at 1.1's
-route (Status).
+8 threads, release 1.0 took 3 h 11 min to its views and 31 min more to its
+sign-off and checks, 1.1's route 49 min, and the whole target 5 h 30 min
+(`runs/release_1_1.rst`).
 `make model` runs the Murphi models (about five minutes).
 
 Release 1.1's stages, in `eco/eco.mk`, can also run alone on a built release
@@ -217,23 +219,23 @@ have changed up to commit 93fb902. Release 1.1 kept every file that builds
 1.0's database, and split the parts of 1.0's sign-off configuration that
 both releases share into `signoff/sedge_iqm_common.toml`.
 
-Release 1.1 (the LATE_GRANTS counter, commit 7af5e1c): the release run,
-one `make signoff` in a clean clone at 7af5e1c, gave `SIGNOFF PASS
-sedge_iqm: 30 passed` for release 1.0 with its record unchanged and
-databases equal to 1.0's release run, and `SIGNOFF PASS sedge_iqm_eco: 31
-passed; not applicable: antenna, levels, faults` for 1.1, with every own
-check passing on both final databases and every bad input failing as it
-must (`runs/release_1_1.rst`). `signoff run --release` on the clone's final
+Release 1.1 (the LATE_GRANTS counter, commit e115aaa): the release run, one
+`make signoff` in a clean clone at e115aaa with an empty build folder, ended
+with exit status 0 in 5 h 30 min. It gave `SIGNOFF PASS sedge_iqm: 30
+passed` for release 1.0 with its record unchanged and databases equal to
+1.0's release run, and `SIGNOFF PASS sedge_iqm_eco: 31 passed; not
+applicable: antenna, levels, faults` for 1.1, with every own check passing
+on both final databases and every bad input failing as it must
+(`runs/release_1_1.rst`). `signoff run --release` on the clone's final
 databases gives `SIGNOFF PASS sedge_iqm: 30 passed` for 1.0 and `SIGNOFF
-PASS sedge_iqm_eco: 31 passed` for 1.1. The make itself
-ended with exit status 1: its first attempt at 1.1's detailed route ran out
-of memory beside 1.0's sign-off and was killed, and make ran the route again
-alone when 1.1's sign-off needed it. Commit 06f72dc orders the route after
-1.0's sign-off, and that order has not yet run as a whole `make signoff`.
+PASS sedge_iqm_eco: 31 passed` for 1.1. The first release run of 1.1, at
+7af5e1c, ended with exit status 1 because its first attempt at 1.1's
+detailed route ran out of memory beside 1.0's sign-off; commit 06f72dc
+ordered the route after that sign-off, and the run at e115aaa ran that
+order. CI on the landing of e115aaa, with the function runs at lower
+priority, passed in 962 s.
 
-Open: a whole `make signoff` at one commit with that order, ending with exit
-status 0 (about 5 h 40 min at 8 threads). CI's time with its function runs
-at lower priority (03cd413) has not been measured on an idle machine.
+No sign-off check and no item of either release is open; the known limits follow.
 
 Known limits, not failures of any check:
 
