@@ -20,11 +20,12 @@ synthesis to the final database, except the global-routing database, whose
 bytes differ as they did before, while the detailed route made from it is
 equal. The final extraction differs from the earlier run's only in its
 ``*DATE`` line, and the abstract LEF is equal; the same holds for 1.1's
-final extraction. Release 1.1's databases
-(synthesis, the change's start, routed, repaired and final) are equal by MD5
-sum to those of the earlier run and of the ECO's development run in
-``eco.rst``, and 1.1's abstract LEF equals 1.0's (``cmp`` in ``make
-eco-views``: ``eco: the ECO's LEF and pin order equal release 1.0's``).
+final extraction. The GDS files were not compared record by record in this
+run. Release 1.1's databases (synthesis, the change's start, routed,
+repaired and final) are equal by MD5 sum to those of the earlier run and of
+the ECO's development run in ``eco.rst``, and 1.1's abstract LEF equals
+1.0's (``cmp`` in ``make eco-views``: ``eco: the ECO's LEF and pin order
+equal release 1.0's``).
 
 What changed from the earlier run's commit 7af5e1c to e115aaa: release
 1.1's bench gained three directed cases (3661952), ``make signoff`` runs
@@ -55,7 +56,7 @@ Stages and times
      - 0 violations
    * - 1.0 ECO stage
      - 01:52
-     - as in 1.0's release run (database equal)
+     - 67 cells resized, 42 pin swaps, 3 hold buffers (database equal to 1.0's release run)
    * - 1.0 final, GDS, views
      - 02:04
      - setup +7.6 ps, hold +5.9 ps on the final extraction
@@ -157,15 +158,17 @@ GDS (its date records).
      - 178.6 mW, 9,011 um2
 
 The four-state reset check passed on the patched RTL, and every bad input
-of 1.1's checks failed as it must, the functional compare's among them.
+of 1.1's checks failed as it must, the functional compare's among them (a
+patched netlist with one gate altered must show registers changed beyond
+the ECO's 33, and showed 1,738 more).
 
 Release verdicts
 ----------------
 
 ``signoff run --release -j 4``, each into its own folder, in the release
 run's clone at e115aaa on its final databases. Release 1.0's started once
-1.1's detailed route had ended (03:24) and ran beside 1.1's final stages
-and sign-off to 04:11; 1.1's started at 04:03, in the last minutes of 1.1's own
+1.1's detailed route had ended (03:24) and ran beside 1.1's final stages and
+sign-off to 04:11; 1.1's started at 04:03, in the last minutes of 1.1's own
 sign-off in the run, and ran beside 1.1's own checks to 04:56:
 
 .. code-block:: text
@@ -184,11 +187,12 @@ bench-gates`` and ``make model`` on the patched copy, as in ``eco.rst``.
 The earlier run at 7af5e1c
 --------------------------
 
-A first release run, one ``make signoff`` in a clean clone at commit
-7af5e1c (16:27 to 22:00 UTC on 25 December, 5 h 33 min), gave the same
-verdicts and, apart from the bench's (above), the same figures, but ended with exit status 1. Its first attempt at
-1.1's detailed route ran beside release 1.0's sign-off, and the kernel's
-out-of-memory killer stopped it in its first routing iteration:
+A first release run, one ``make signoff`` in a clean clone at commit 7af5e1c
+(16:27 to 22:00 UTC on 25 December, 5 h 33 min), gave the same verdicts and,
+apart from the bench's (above), the same figures, but ended with exit status
+1. Its first attempt at 1.1's detailed route ran beside release 1.0's
+sign-off, and the kernel's out-of-memory killer stopped it in its first
+routing iteration:
 
 .. code-block:: text
 

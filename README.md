@@ -23,12 +23,11 @@ state pipeline (blue).
 | 1.1 | e115aaa | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the release run, `make signoff` from a clean clone (`runs/release_1_1.rst`); the ECO's development run in `runs/eco.rst` |
 
 No tag names a release; each is named by the commit of its release run.
-Release 1.1's first release run, at 7af5e1c, gave the same verdicts but
-ended with exit status 1 (Status). Commit e115aaa adds three directed bench
-cases (3661952), runs 1.1's detailed route after 1.0's sign-off in `make
-signoff` instead of beside it (06f72dc), and lets CI's function runs yield
-the cores to its flow (03cd413); 1.1's release run ran at e115aaa. The RTL, constraints and flow scripts of both releases are those
-of their release runs. Release 1.0's
+Against 1.1's first release run at 7af5e1c (Status), commit e115aaa adds
+three directed bench cases (3661952), runs 1.1's detailed route after 1.0's
+sign-off in `make signoff` instead of beside it (06f72dc), and lets CI's
+function runs yield the cores to its flow (03cd413). The RTL, constraints
+and flow scripts of both releases are those of their release runs. Release 1.0's
 sources (`rtl/`, `constraints/`, `tb/`, `design.json`, `model/`) are kept
 as released, so that `make` still rebuilds its database exactly, and release
 1.1's RTL, bench and model changes are patches in `eco/` that the build
