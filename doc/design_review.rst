@@ -258,3 +258,124 @@ link receive, lanes, the descriptor store and the ready FIFO. It does not
 follow the valid/ready rule at the enqueue head. No synthesis, timing or gate
 simulation of the event path was made. The integration notes and the
 engineering change flow for release 1.1 were not read.
+
+Request lane rule (release 1.2)
+-------------------------------
+
+Release 1.2 fixes L1. When a configuration read merges in U with a charge of
+the QUEUE_SELECT queue that makes a request, ``iqm_request_gen`` moves that
+request from lane 0 to lane 1 at the balance stage, in the cycle in which the
+read answer takes lane 0, and both enter the request FIFO in that cycle, the
+answer first. We reviewed the rule against the requirements, the
+specification's Stages, Cache and bypass, Issue arbiter, Scan, Late grants,
+Requests and Releases sections with the new "Where requests meet (release
+1.2)", and the interface document's section on credit requests and read data
+and its "Where requests meet" table. The release 1.1 RTL of
+``iqm_state_pipe``, ``iqm_credit``, ``iqm_config`` and ``iqm_request_gen``
+was read against them.
+
+The rule holds. The answer's valid flag and lane 0's sizing-stage valid flag
+are set together exactly when the read's own U stage made a request, since
+both come from that U stage two flops later. Lane 1 is then empty, because
+``iqm_state_pipe`` makes a lane 1 request only for a charge that is not
+merged, and a cycle has one charge. So no third word ever enters the FIFO.
+We recomputed the hold bound. The hold rises at the end of cycle k when the
+count passes 8, and nothing issues after k. Every operation issued in k - 5
+to k makes at most one word still on its way, a DEQ at its charge (issue + 6)
+and any other operation at U (issue + 4). A merged read and charge are two
+operations, and the moved request is written in the same cycle as the charge
+alone would have been. So at most six words follow a count of 9. A count that
+reaches 10 in one cycle wrote the U word of the operation issued in k - 4,
+which then has nothing left on its way, so at most five follow it. The FIFO
+never holds more than 15 entries, as before. The faults below are in the
+documents, not in the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L4. The first new row of the interface document's "Where requests meet" table names a read "of a queue register or a counter". Every configuration access issues on the QUEUE_SELECT queue and merges with its charge, whatever the address. With the 1.1 request generator, one harness run (seed 3) lost 139 request words, one for each merged read whose charge made a request, and 13 of those reads were of QUEUE_SELECT and 23 of REQ_SIZE. A bench written from the row would leave these reads out, and the row understates the known fault of releases 1.0 and 1.1.
+     - low
+     - Interface document, the first cell of the row: "Configuration read of any register (STATUS, the class registers, QUEUE_SELECT, the queue registers or a counter) whose update meets the charge of a descriptor of the QUEUE_SELECT queue, when that charge makes a request".
+     - Review harness (full), for release 1.1 and 1.2. In release 1.2, 72 of the 710 merged reads with a request read QUEUE_SELECT and 99 a class register, and none lost a word.
+   * - L5. The second new row asks for "a request of another queue made in the same cycle" as the merged read and charge. No such request can exist. In the read's U cycle the U stage and the C stage both belong to the merged update, and the row's own outcome then says that the other request comes from an earlier or later cycle. A verifier cannot build the case the row names, and may read "all three words" as three words entering the FIFO in one cycle.
+     - low
+     - Interface document, the row replaced by: "The same read and charge, and requests of other queues made in the cycles around it" with the outcome "No other request can be made in the read's U cycle, because its U stage and its C stage both belong to the merged update. In release 1.2 the answer and the request are the only words of that cycle, and requests made in earlier cycles leave before them and those made in later cycles after them. Releases 1.0 and 1.1 lose the merged charge's request word as above."
+     - Review harness (abstract, a lane 1 word in the cycle before or after the pair in about 116,000 cases). The check for a third word never fired on legal inputs.
+   * - L6. No bench run exercises the rule. The specification says that no run of the bench places a read beside a charge of the selected queue, and the Verification table's hazards run places its read beside a charge of another queue. So the 1.1 request generator, with the rule removed, would pass every run that the table names, and a mutant of the steer would survive.
+     - medium
+     - Specification, Verification table, hazards: "in release 1.2 also reads of a queue register, a counter and a class register with QUEUE_SELECT set to the dequeued queue, at offsets 0 to 4 around its charge, where the charge makes a request, once with ``creq_ready`` high and once with the request FIFO above its hold threshold. Every word is sent once, and the request word follows the answer." The sentence under Requests that no run places such a read then names this case for release 1.2.
+     - The bench's merged_reads run (release 1.2, under Verification in the specification), which fails on release 1.1's RTL (``make eco12-bench-bad``). The review harness also fails with the 1.1 request generator and with two mutants of the steer.
+
+We worked these cases cycle by cycle through the specification and the RTL.
+"Review harness" means two Verilator simulations written for this review and
+not kept in the repository, each with a copy of the 1.1 ``iqm_request_gen``
+to which we applied the rule as described. The full harness joins
+``iqm_state_pipe`` with 17 entries, ``iqm_config`` and that copy, with stubs
+for the link-operation FIFO, the enqueue head, the ready FIFO and the
+descriptor store, and a scheduler stub that answers request words with
+grants, drops some of them and sends unasked ones. Its scoreboard predicts
+every word at U and C, in the order answer, lane 0, lane 1 of its cycle, with
+the request's credit computed in the harness from the request fields and the
+class registers, and compares every word that leaves ``creq_*``. Answers
+are compared by tag, and by data for the queue registers only. It also
+checks that every request flag set at U or C and every retry has its strobe.
+The abstract harness drives ``iqm_request_gen`` alone from a model of the
+issue rules (one operation a cycle, none while ``creq_hold`` is high, ENQ in
+even cycles, DEQ in odd cycles or after an odd SCAN, charges at issue + 3,
+merged or alone, answers two cycles after U) in which nearly every operation
+and charge makes a word, so that the FIFO reaches its bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - Read of QUEUE_STATE merged with a charge that makes a request, ``creq_ready`` high
+     - The read of tag 0x29 is in U in cycle 2,120 with the charge of queue 0 (depth 7, balance -1,787). Its answer and lane 0's request meet at the balance stage input in 2,122, both words are written in 2,123, and they leave in 2,124 and 2,125, the answer first. The request carries the merged update's fields.
+     - Review harness (full, traced), and 710 such merges in ten runs
+   * - Lane 1 in the steer cycle
+     - Empty, since a merged charge makes no lane 1 request. A lane 1 word of another queue enters in the cycle before or after and keeps its place.
+     - Review harness (both). A run that let a charge alone meet the merge, which the state pipeline cannot do, fired the third-word check.
+   * - Request FIFO near full, ``creq_ready`` low, hold set
+     - The pair is written without a stall. The FIFO peaked at exactly 15 entries in each of the 12 abstract runs that throttle ``creq_ready``, and never held 16.
+     - Review harness (full: 157 merges with ``creq_ready`` low and 7 with the hold set; abstract: about 608,000 steers, up to 12 entries already in the FIFO)
+   * - Configuration write merged with a charge that makes a request
+     - The request stays on lane 0 and nothing moves, since no answer is made. A write to a class register lands at the end of U, so the request is sized with the values before the write, as for any operation issued before the write's slot.
+     - Review harness (full, 116 cases over every register that the harness writes). The sizing after a class-register write was read in the RTL.
+   * - Merged read whose charge makes no request
+     - The answer goes alone on lane 0, as in release 1.1.
+     - Review harness (full, about 34,000 cases)
+   * - Read of LATE_GRANTS or another counter merged with a charge
+     - The same as a queue register read. A grant never shares the read's U stage, so the count is as in release 1.1.
+     - Review harness (full, 183 counter reads, 93 of them LATE_GRANTS, checked for tag and order). The count itself was read in the RTL, not checked by this harness.
+   * - Scan retry and aged flags
+     - A read's update never makes a retry, and the moved request sets the flag as any request does. The retry that releases 1.0 and 1.1 rely on is no longer needed, and a later lost grant is retried as usual.
+     - Review harness (full, 72 retries in a run with 60% of grants dropped). A scan and a read never share U, and the aged rule was read in the RTL.
+   * - Core reset in mid-flight
+     - ``read_valid`` and ``rsp_valid`` in ``iqm_config`` and every valid flop of the request generator clear on the same core reset, so a pair in flight is dropped whole and no half of it is left.
+     - Review harness (full, two resets; abstract, 2,413 resets at random cycles)
+
+The full harness ran ten random runs (seeds 1 to 10, eight of 500,000 cycles
+and two of 2,000,000, two with a core reset) and the abstract harness 14 runs
+of 2,000,000 cycles. Every run passed with every word sent once and in order.
+The abstract harness failed with the 1.1 request generator, with a steer
+that does not set lane 1's valid flag and with a steer taken one stage early,
+and the full harness failed with the 1.1 request generator. The
+release 1.2 RTL patch of the engineering change gave the same passing
+results in four runs of each harness.
+
+Not checked: the bench, the Python reference model and the Murphi models were
+neither read for this change nor run, and the protocol models still leave out
+configuration operations. The full harness stubs link receive, the lanes, the
+descriptor store and the ready FIFO, and its traffic kept the FIFO at 13
+entries or fewer. Only the abstract harness reached 15, and it trusts our
+reading of the issue rules. No synthesis, timing or gate simulation of the
+steer mux was made, and the engineering change flow and the integration
+notes for release 1.2 were not read.

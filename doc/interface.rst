@@ -237,7 +237,9 @@ count only the cycles in which it has room. The scheduler must treat a request a
 queue, replacing any earlier request for it, not as an addition.
 
 Requests and read data leave in the order in which they were made, through a
-16-entry FIFO. While ``creq_ready`` is low nothing is dropped: once the FIFO
+16-entry FIFO. Releases 1.0 and 1.1 have one known exception, which release
+1.2 fixes: a read merged with a charge of the QUEUE_SELECT queue (see "Where
+requests meet"). While ``creq_ready`` is low nothing is dropped: once the FIFO
 holds more than 8 entries the block issues no further queue operation, so
 ``enq_ready`` falls and link cells collect in the link-operation FIFO (see
 "Configuration and link cells" for its overflow).
@@ -492,6 +494,10 @@ Where requests meet
      - The clear wins, and that one event is not counted.
    * - Ready FIFO full as a queue becomes eligible
      - The queue stays unlisted and is counted. The scan lists it when room returns.
+   * - Configuration read of any register (STATUS, the class registers, QUEUE_SELECT, the queue registers or a counter) whose update meets the charge of a descriptor of the QUEUE_SELECT queue, when that charge makes a request
+     - Release 1.2: both words are sent, in the same cycle order as any answer, the read data first and the request word right after it. The request's fields are those of the update with the charge applied. Releases 1.0 and 1.1 (known fault): the read data is sent and the request word is lost. The queue's request-outstanding flag is set all the same, so the request is sent again, with the retry bit, after one to two scan passes.
+   * - The same read and charge, and requests of other queues made in the cycles around it
+     - No other request can be made in the read's U cycle, because its U stage and its C stage both belong to the merged update. In release 1.2 the answer and the request are the only words of that cycle, and requests made in earlier cycles leave before them and those made in later cycles after them. Releases 1.0 and 1.1 lose the merged charge's request word as above.
    * - ``creq_ready`` low
      - Requests and read data wait in order. None is dropped.
    * - Link-operation FIFO full

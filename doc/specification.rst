@@ -566,10 +566,58 @@ request, the request word is lost. The merged update puts its request on the
 request generator's first lane, and the read answer reaches the same stage in
 the same cycle and takes its place. The queue's request-outstanding flag stays
 set, so the scan sends the request again as a retry after one to two scan
-passes. No run of the bench places a read beside a charge of the selected
-queue. The fault was found by the review of release 1.1 (Sedge-IQM design
+passes. No run of the bench of releases 1.0 and 1.1 places a read beside a
+charge of the selected queue. Release 1.2's bench does (merged_reads, under
+Verification). The fault was found by the review of release 1.1 (Sedge-IQM design
 review, LATE_GRANTS counter), and release 1.1 leaves it, since it changes
-only the counter.
+only the counter. Release 1.2 fixes it (below).
+
+Where requests meet (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 sends every request that an update decides exactly once, in the
+order of the updates, and loses no read answer. The request generator has
+two lanes, each with an input, a sizing and a balance stage, and both enter
+the request FIFO in one cycle, lane 0 first. Lane 0 carries the request of
+the U stage and the read answer, lane 1 the request of a charge alone at C.
+A cycle decides at most two requests, and only U and C decide them:
+
+- A read alone in U makes its answer and no request (a configuration access
+  decides a request only when a charge merges with it). The answer joins
+  lane 0 at the balance stage, which carries no request of that U stage.
+- A charge alone at C makes its request on lane 1, whatever U does in the
+  same cycle.
+- A configuration read merged in U with the charge of the QUEUE_SELECT queue
+  makes the answer and, if the merged update decides one, the charge's
+  request. In release 1.2 that request moves to lane 1 at the balance stage,
+  in the cycle in which the answer reaches lane 0 there. Lane 1 is free in
+  that cycle: its word there would be the request of a charge alone at C in
+  the read's U cycle, and that cycle's only charge is the merged one. So the
+  answer and the request enter the FIFO in the same cycle, the answer
+  first, and the request goes with the queue, depth, balance and backlog
+  mode of the merged update, as it would on lane 0. Its retry bit is clear,
+  as it is on lane 0, because only a scan visit repeats a request and a scan
+  makes no read answer.
+
+This is the charge-on-its-own-lane rule that the review of release 1.1
+proposed, made in ``iqm_request_gen`` rather than in the state pipeline: the
+steer is taken from two registers (the answer's valid flag and lane 0's
+sizing-stage valid flag), and the state pipeline's U-stage outputs, which
+hold the block's worst paths, are not touched. A word of another queue's
+request can never need lane 1 in the same cycle, so no third word ever has
+to enter the FIFO in one cycle, and no stall, holding register or wider FIFO
+is needed. The words that enter the FIFO in each cycle are those of a read
+of one queue beside a charge alone of another, which releases 1.0 and 1.1
+already meet, at the same cycles, so the bound of the hold under Issue
+arbiter (no operation issues while the FIFO holds more than 8 entries, and
+it never holds more than 15) is unchanged, and the change costs no slot at
+peak. The merged read and charge words take two of the
+FIFO's entries where releases 1.0 and 1.1 wrote one.
+
+Order: the answer and the request of a merged update are both made at its U
+stage, and the answer is written first. Every other word keeps its cycle, so
+words leave in the order of the updates that made them, and within one
+update the answer leaves before the request.
 
 ``iqm_request_gen`` turns request decisions from U and C (up to two a cycle)
 into request words, and merges configuration read data, through a 16-entry
@@ -960,6 +1008,8 @@ interface document and this one, and has these runs:
      - follows lane_limits (``+test=lane_limits,lane_faults``): three missed markers on lane 1 and then two from the third marker after it locks again, so that only a third miss in a row drops lock; a third lane 0 buffer overflow eight words after the second, so that the read counts at the fills also differ in bit 3; and lane 3 crowded at a deskew restart, whose start word must give way at once although the others follow within the hold window
    * - paused_listing (release 1.1)
      - follows hazards (``+test=hazards,paused_listing``): 160 listed queues paused behind a blocker that fills the output buffer, then 320 enqueues streamed while each paused queue is dequeued as ineligible; every paused queue keeps both descriptors unchanged until its resume
+   * - merged_reads (release 1.2)
+     - follows paused_listing (``+test=hazards,paused_listing,merged_reads``): a paused queue with 100 bytes of credit and two descriptors, named by QUEUE_SELECT, is resumed, and a configuration read follows behind 0 to 7 idle cells, so that it falls before the dequeue, between the dequeue and the charge, in the charge's cycle, or after it; the charge leaves 900 bytes owed and must request 12,900 bytes once. Merged reads of QUEUE_STATE, QUEUE_SELECT, QUEUE_BALANCE and the SATURATIONS counter, beside another queue's enqueue whose request must enter the FIFO right before or after the pair, behind 6, 7 and 8 answers held with ``creq_ready`` low, and in a row of twelve reads behind 8 held answers until the hold stops issue. Every merged read must be answered with the charged state and be followed at once by the request word.
    * - cache_fill
      - one-bank traffic beside a grant burst at link rate to 160 other queues of bank 0, which takes the cache to its mark; then grants cycling at link rate over 15 queues of bank 0 (one fewer than the mark) with none dropped, and over 17 queues with drops that LINK_DROPS counts exactly
 
@@ -1034,6 +1084,35 @@ cache_fill failed because entries 17 to 19 were never allocated.
 "cache allocation with all 17 entries valid". In that run the bench's own
 checks failed as well, on a queue whose grant of 100,000 bytes was lost.
 
+Release 1.2 was checked on the copy that its patches make over release
+1.1's (``make eco12-src``, then ``signoff run signoff/sedge_iqm_1_2.toml
+--only lock,design,bench,coverage,mutants -j 4``). The bench finds where each
+merged_reads read fell from the ports alone. A QUEUE_STATE answer shows the
+queue before the dequeue, in flight, or charged with its request
+outstanding, and the answer leaves ahead of the request only if the read was
+not later than the charge. The first merged read is timed against the
+dequeued descriptor, and the answer's cycle then gives the offset of the
+others. The reads reached offsets -4 to +7 around the charge (the dequeue's
+own cycle cannot hold a read, since each cycle issues one operation). The
+workload gave 95.14% of peak, one_class 63.80% and the latency 8 cycles at
+worst. Coverage was 99.80% of lines and 98.94% of branches, and the bench
+caught 30 of 30 mutants and 20 of 20 in control logic, in about 6 minutes.
+
+The sign-off bench may not reach inside the design, and a flat netlist has
+no ``iqm_request_gen``, so the words are counted by a probe that only ``make
+eco12-bench-probes`` binds into ``iqm_request_gen`` of release 1.2's copy,
+beside the cache probe. It keeps the list of words decided at U and C (read
+answers, lane 0 and lane 1 requests, in that order within a cycle) and
+matches it with the words on ``creq_*``. It fails a run on a word sent that
+was never decided or sent twice, on a word sent ahead of an older one, on the
+oldest word not leaving within 8 cycles of ``creq_ready`` high, and on a FIFO
+of more than 15 words. Every run of the bench passed with every decided word
+sent once and in order, and the request FIFO peaked at 13 words. ``make
+eco12-bench-bad`` runs release 1.2's bench and probe on release 1.1's RTL. It
+passes only if every group of merged_reads cases fails on the charge's
+missing request word and the probe finds a word decided and never sent,
+which they do.
+
 Two checks are too slow for the sign-off bench, whose runs mutants and gate
 simulation repeat many times:
 
@@ -1094,7 +1173,11 @@ only by the LATE_GRANTS counter (Late grants, above), which the scheduler
 needs to tune its request timeout. Release 1.1 is made as an engineering
 change on release 1.0's routed layout, with 1.0's RTL, constraints and bench
 kept as released and the change applied over them, so that 1.0 can still be
-rebuilt exactly. The Sedge-IQM integration notes give how the change was laid
+rebuilt exactly. Release 1.2 differs from release 1.1 only in the
+request generator's lane rule (Where requests meet (release 1.2), above),
+which fixes the lost request word of releases 1.0 and 1.1. It is made as an
+engineering change on release 1.1's routed layout in the same way, with
+1.1's patches applied first and 1.2's over them. The Sedge-IQM integration notes give how the change was laid
 out.
 
 RTL freeze
