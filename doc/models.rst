@@ -468,3 +468,165 @@ that the fault names:
      - read of the undefined next pointer of the popped slot
    * - ``messages_dequeue_ignores_pause``: as ``dequeue_ignores_pause``
      - descriptor sent from a queue that may not send
+
+
+Release 1.2 model
+-----------------
+
+Release 1.2 changes the request generator's lane rule, so its copy of the
+pipeline model adds configuration reads and the generator's two lanes. The
+copy is ``model/murphi/state_pipeline.m`` with ``eco/1_2/murphi.patch``
+applied, and the released model stays as it is.
+
+A configuration read works on the QUEUE_SELECT queue whatever register it
+reads, and the environment picks that queue for each read. The read's update
+leaves the entry unchanged and makes an answer. When its U stage meets the
+charge of the same queue, the two merge like any other update, and the
+merged update can make the charge's request. The request generator is
+modelled at its balance stage. Lane 0 carries the U stage's request and the
+read answer, and lane 1 carries the request of a charge alone at C. The
+request FIFO takes lane 0's word first. The constant ``MERGED_REQUEST_LANE``
+selects the lane rule for a request that meets the answer on lane 0. With 1,
+release 1.2's rule, it moves to lane 1. With 0, release 1.1's rule, the answer
+takes its place. ``model/murphi/lanes_1_1.sed`` in the copy derives the
+release 1.1 variant into ``build/model12/``.
+
+A ghost record takes the words that the reference decides in each cycle:
+the read answer, the request of the U stage's update and the request of a
+charge alone, in that order. The words that enter the request FIFO must be
+exactly these. The scheduler holds a request from the cycle in which its
+word enters the FIFO, so a lost word also means a lost request there.
+
+.. list-table:: Checks added
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - the words written to the request FIFO in a cycle are exactly the words decided in that cycle, in the order answer, U stage's request, charge's request
+     - every request decided at U or C is sent once and in the order of the updates, and no read answer is lost
+
+The checks of the released model now also apply to reads. A read's U stage
+must take the newest copy of its entry, and a read merged with a charge must
+list and request as the read followed by the charge.
+
+``make eco12-model`` builds the patched copy with ``make eco12-src`` and runs
+the release 1.2 model with ``check_model.sh``, which must end with no error
+and every cover reached. ``make eco12-model-l1`` runs the release 1.1 variant
+on one thread, so that the counterexample is always the same, and passes only
+when the run stops on the new check. Results of one ``make -j2 eco12-model
+eco12-model-l1`` (rumur 2025.02.02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``state_pipeline``, release 1.2 rule
+     - 2
+     - 819,791
+     - 7,661,208
+     - 175 s
+     - no error, every cover reached
+   * - ``state_pipeline_1_1``, release 1.1 rule
+     - 1
+     - 147,694
+     - 840,255
+     - 14 s
+     - request FIFO words differ from the words decided at U and C
+
+The search of the release 1.2 run ends after about 65 s, and rumur's liveness
+pass takes the rest.
+
+The release 1.2 run reaches the covers of the released model and four more:
+a read merged with a charge, a read merged with a charge that makes a
+request, requests of two queues made in one cycle (the U stage's and a
+charge's), and a read answer made beside the request of a charge alone of
+another queue.
+
+The counterexample of the release 1.1 variant is fault L1 of the design
+review. Cycles count from the first issue, and each line gives the operation
+issued at I and what the U stage does in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Issued
+     - U stage
+   * - 0
+     - ENQ q0
+     -
+   * - 1
+     - SCAN q0
+     - q0 has one descriptor and a balance of 0, so a request is sent
+   * - 2
+     - SCAN q0
+     - the request ages
+   * - 3
+     - GRANT q0, +2
+     - the request is sent again
+   * - 4
+     - ENQ q0
+     - balance 2, q0 is listed and its flag cleared
+   * - 5
+     - DEQ q0
+     - depth 2
+   * - 6
+     - GRANT q0, -1
+     - the DEQ pops one descriptor
+   * - 7
+     - configuration read of q0
+     - the second grant (an answer to the retry) leaves a balance of 1
+   * - 8
+     - nothing
+     - the read merges with the DEQ's charge, which leaves a balance of 0 with one descriptor, so the merged update makes a request, and the answer takes its place on lane 0
+
+The request-outstanding flag of q0 is set at cycle 8, but only the answer
+enters the FIFO. Under release 1.2's rule the same cycle writes the answer and
+then the request.
+
+The counterexample asks the bench for the case below, which release 1.2's
+merged_reads run makes (Sedge-IQM specification, Verification):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence
+     - Expected outcome
+   * - read in the charge cycle
+     - QUEUE_SELECT names q. q holds two descriptors and a balance equal to the first one's length, and no request is outstanding. DEQ q at cycle 0, then a read of QUEUE_STATE with its U stage at cycle 3, and in other runs at cycles 1 to 5.
+     - Release 1.2: at cycle 3 the read data and then the request word of q leave on ``creq_*``, next to each other, the request with the retry bit clear and the state of the charged update. RETRIES does not move. At the other cycles the read does not merge, and both releases send the answer and the request in the order of their U stages.
+
+The model leaves out the following, to stay within five minutes:
+
+- The generator's input, sizing and balance stages. The words made in one
+  cycle go to the balance stage in that cycle. The three stages delay every
+  word equally and never stall, so only words made in one cycle meet there,
+  and the order between cycles holds by construction in the model and is not
+  checked. A trial run of a version with all three stages and unrestricted
+  reads had not finished after 1,200 s and 10 million states.
+- Reads whose U stage meets no charge. A read issues only while a DEQ is at D,
+  so that its U stage falls in that DEQ's charge cycle. Elsewhere its answer
+  is the only word of lane 0 and meets nothing, and its update leaves the
+  entry as a pause of a paused queue does. A trial run with unrestricted
+  reads passed with 1,029,961 states in 247 s and in 260 s, too close to the
+  limit.
+- The request FIFO's storage and depth, its hold above eight entries, and
+  ``creq_ready``. A word counts as sent when it is written, in the FIFO's
+  order.
+- The fields of a word. A request carries its queue, and an answer nothing,
+  so the size, depth, balance, backlog mode, retry flag, tag and read data
+  are not checked.
+- Configuration writes. A write of QUEUE_SELECT is the environment's choice
+  of queue for each read, and other writes leave queue state alone.
+
+The cache-pressure configuration is not run for release 1.2. With its mark of
+one entry a DEQ at D keeps its pinned entry, so the arbiter stalls and no read
+can issue. A run of ``pressure.sed`` over the release 1.2 model gave 1,222,992
+states, the same as release 1.0's. The faults of ``make model-faults`` still
+change the release 1.2 model, but they were run on the released model only.
