@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/sedge_iqm.toml
 SIGNOFF_THREADS := 8
 FUNCTION_NICE :=
 
-.PHONY: all test ci refmodel bench bench-mutants early reset-x signoff signoff-1.0 signoff-1.1 model clean
+.PHONY: all test ci refmodel bench bench-mutants early reset-x signoff signoff-1.0 signoff-1.1 model clean eco12-function
 
 all: place
 
@@ -13,6 +13,9 @@ include model/model.mk
 include checks/checks.mk
 include tb/bench.mk
 include eco/eco.mk
+include eco/1_2/eco.mk
+include eco/1_2/model.mk
+include eco/1_2/bench.mk
 
 # Reference model
 refmodel:
@@ -33,10 +36,16 @@ reset-x:
 early: $(FLOW_OUT)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-# What CI runs on every landing, release 1.1's function checks on its
-# patched copy included
+# What CI runs on every landing, the function checks of releases 1.1 and
+# 1.2 on their patched copies included
 ci: refmodel bench-mutants bench-cache bench-cache-bad reset-x gpl flow-check flow-check-bad early \
-	eco-refmodel eco-bench-mutants
+	eco-refmodel eco-bench-mutants eco12-function
+
+# Release 1.2's copy is made once, before the checks that read it, since each
+# of them runs on a make of its own
+eco12-function:
+	$(MAKE) eco12-src
+	$(MAKE) -k -j 4 FUNCTION_NICE="$(FUNCTION_NICE)" eco12-refmodel eco12-bench-mutants eco12-bench-probes eco12-bench-bad
 
 # The function runs yield the cores to the flow, which is CI's longest chain
 ci: FUNCTION_NICE := nice -n 10

@@ -9,8 +9,10 @@ output for each register and macro input, and ABC's fraig merges what it
 can prove equal, so that a proven compare output becomes the constant 1.
 Synthesis restructures the whole flat netlist for any change, so the
 comparison is by function, not by gates. An output that fraig leaves
-unproven within its conflict limit counts as changed: its cone is then
-replaced by the patched one, which costs cells but never correctness.
+unproven within its conflict limit is tried again alone with ABC's iprove,
+which proves XOR-heavy cones (a CRC check, for one) that fraig gives up on.
+An output that neither proves counts as changed: its cone is then replaced
+by the patched one, which costs cells but never correctness.
 Registers and macro pins of the patched netlist alone are new.
 """
 import argparse
@@ -25,6 +27,7 @@ parser.add_argument("--patched", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--conflicts", type=int, default=1000000)
+parser.add_argument("--reprove-seconds", type=int, default=300)
 arguments = parser.parse_args()
 work = pathlib.Path(arguments.work)
 work.mkdir(parents=True, exist_ok=True)
@@ -109,14 +112,52 @@ ports_changed = sorted(name for name, literal in compared.items() if literal != 
 if ports_changed:
     fail("output ports change, which the engineering change does not handle: %s" % " ".join(ports_changed[:10]))
 
+
+
+def reprove(index):
+    """True when iprove shows the compare output to be the constant 1."""
+    cone = work / ("cone_%d.blif" % index)
+    negated = work / ("cone_%d_negated.blif" % index)
+    result = subprocess.run(["yosys-abc", "-c", "read %s; strash; cone -O %d; strash; write_blif %s" % (
+        work / "fraig.aig", index, cone)], capture_output=True, text=True)
+    if result.returncode != 0 or not cone.is_file():
+        fail("ABC could not cut out compare output %d (%s)" % (index, result.stdout[-200:]))
+    lines = cone.read_text().splitlines()
+    outputs = [line.split() for line in lines if line.startswith(".outputs")]
+    if len(outputs) != 1 or len(outputs[0]) != 2:
+        fail("%s does not have one output" % cone)
+    text = []
+    for line in lines:
+        if line.startswith(".outputs"):
+            text.append(".outputs negated")
+        elif line == ".end":
+            text.append(".names %s negated\n0 1\n.end" % outputs[0][1])
+        else:
+            text.append(line)
+    negated.write_text("\n".join(text) + "\n")
+    try:
+        result = subprocess.run(["yosys-abc", "-c", "read %s; strash; iprove" % negated], capture_output=True,
+                                text=True, timeout=arguments.reprove_seconds)
+    except subprocess.TimeoutExpired:
+        return False
+    return "UNSATISFIABLE" in result.stdout
+
+
+indexes = {name: index for index, name in names.items()}
 changed = set()
-for name, literal in compared.items():
+reproved = []
+for name, literal in sorted(compared.items()):
     if literal != 1 and name.startswith("cmp_d_"):
+        if reprove(indexes[name]):
+            reproved.append(name)
+            continue
         changed.add(patched[name[len("cmp_"):]][0])
 for name in new_outputs:
     changed.add(patched[name][0])
 with open(arguments.out, "w") as handle:
     for inst in sorted(changed):
         handle.write(inst + "\n")
+for name in reproved:
+    print("changed_registers: %s proven equal by iprove" % name)
 print("changed_registers: %d register and macro pins compared, %d registers changed or new" % (
     len(compared), len(changed)))

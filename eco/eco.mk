@@ -1,12 +1,20 @@
 # Release 1.1: the LATE_GRANTS counter, built as an engineering change on
 # release 1.0's final database. The released sources stay as they are, and
-# the change's patches apply to a copy of them.
+# the change's patches apply to a copy of them. Release 1.2 runs the same
+# rules on 1.1's final database, with the variables below set on a make of
+# its own (eco/1_2/eco.mk).
 
 ECO_OUT := build/eco
 ECO_SRC := $(ECO_OUT)/src
 ECO_FLOW := $(ECO_OUT)/flow
 ECO_CONFIG := signoff/sedge_iqm_eco.toml
 ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
+ECO_BASE := $(FLOW_OUT)
+ECO_BASE_RELEASE := 1.0
+ECO_PREFIX := eco_
+ECO_PICTURE_UNITS := u_config u_state_pipe
+ECO_FUNCTION_OUT := build/signoff/eco_function
+ECO_EXCEPT_REASON := Release 1.1 adds the LATE_GRANTS registers to the core clock tree and removes the released gates that fed only the registers whose next state it changes
 ECO_SOURCES := design.json $(shell find rtl tb model -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 ECO_ORFS_HOME = $(abspath $(ECO_FLOW))/orfs
 ECO_ORFS_RESULTS = $(ECO_ORFS_HOME)/results/asap7/sedge_iqm/base
@@ -18,7 +26,7 @@ ECO_STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_OUT=$(ECO_FLOW) F
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
 
 .PHONY: eco-src eco-synth eco-change eco-route eco-final eco-gds eco-views eco-bench-mutants eco-refmodel \
-	eco-checks eco-checks-bad eco-reset-x eco-compare-bad
+	eco-checks eco-checks-bad eco-reset-x eco-compare-bad signoff-eco
 
 eco-src: $(ECO_OUT)/design.json
 eco-synth: $(ECO_FLOW)/1_synth.odb
@@ -45,7 +53,8 @@ eco-refmodel: $(ECO_OUT)/design.json
 	python3 -m pytest -q $(ECO_SRC)/model
 
 eco-bench-mutants: $(ECO_OUT)/design.json
-	$(FUNCTION_NICE) signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
+	$(FUNCTION_NICE) signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+		--out $(ECO_FUNCTION_OUT)
 
 # The ECO's stages, unless this make runs the release's rules on the ECO's
 # folder (below), where they would name the same files
@@ -77,10 +86,16 @@ $(ECO_CELLS): checks/checks.mk
 	$(MAKE) --no-print-directory CHECK_OUT=$(ECO_OUT)/checks $@
 endif
 
-$(ECO_COMPARE)/released.v: $(FLOW_OUT)/1_synth.odb eco/cut_netlist.py
+$(ECO_COMPARE)/released.v: $(ECO_BASE)/1_synth.odb eco/cut_netlist.py
 	$(call cut_netlist,$<,$@)
 
-$(ECO_COMPARE)/patched.v: $(ECO_FLOW)/1_synth.odb eco/cut_netlist.py
+# Registers that synthesis named otherwise take their released names
+$(ECO_FLOW)/1_synth_matched.odb: $(ECO_BASE)/1_synth.odb $(ECO_FLOW)/1_synth.odb eco/match_registers.py
+	mkdir -p $(ECO_FLOW)/reports
+	openroad -python -no_init eco/match_registers.py $(ECO_BASE)/1_synth.odb $(ECO_FLOW)/1_synth.odb $@ \
+		$(ECO_FLOW)/reports/matched_registers.txt
+
+$(ECO_COMPARE)/patched.v: $(ECO_FLOW)/1_synth_matched.odb eco/cut_netlist.py
 	$(call cut_netlist,$<,$@)
 
 $(ECO_FLOW)/reports/changed_registers.txt: $(ECO_COMPARE)/released.v $(ECO_COMPARE)/patched.v $(ECO_CELLS) eco/changed_registers.py
@@ -89,17 +104,17 @@ $(ECO_FLOW)/reports/changed_registers.txt: $(ECO_COMPARE)/released.v $(ECO_COMPA
 		--patched $(ECO_COMPARE)/patched.v --work $(ECO_COMPARE)/miter --out $@.tmp
 	mv $@.tmp $@
 
-# Release 1.0's final database and extraction, where the change starts
-$(ECO_FLOW)/10_start.odb: $(FLOW_OUT)/12_final.odb
+# The released final database and extraction, where the change starts
+$(ECO_FLOW)/10_start.odb: $(ECO_BASE)/12_final.odb
 	mkdir -p $(ECO_FLOW)
-	cp -p $(FLOW_OUT)/12_final.spef $(ECO_FLOW)/10_start.spef
+	cp -p $(ECO_BASE)/12_final.spef $(ECO_FLOW)/10_start.spef
 	cp -p $< $@
 
 # Released pins that the changed cones read, and their setup slack
-ECO_NETLISTS = --released-synth $(FLOW_OUT)/1_synth.odb --patched-synth $(ECO_FLOW)/1_synth.odb \
+ECO_NETLISTS = --released-synth $(ECO_BASE)/1_synth.odb --patched-synth $(ECO_FLOW)/1_synth_matched.odb \
 	--changed $(ECO_FLOW)/reports/changed_registers.txt
 
-$(ECO_FLOW)/reports/10_boundary.txt: $(FLOW_OUT)/1_synth.odb $(ECO_FLOW)/1_synth.odb \
+$(ECO_FLOW)/reports/10_boundary.txt: $(ECO_BASE)/1_synth.odb $(ECO_FLOW)/1_synth_matched.odb \
 		$(ECO_FLOW)/reports/changed_registers.txt eco/netlist_change.py
 	openroad -python -no_init eco/netlist_change.py $(ECO_NETLISTS) --boundary-out $@
 
@@ -111,8 +126,8 @@ $(ECO_FLOW)/reports/10_change.tcl: $(ECO_FLOW)/10_start.odb $(ECO_FLOW)/reports/
 	mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
 	openroad -python -no_init eco/netlist_change.py $(ECO_NETLISTS) \
 		--boundary-slack $(ECO_FLOW)/reports/10_boundary_slack.txt \
-		--routed $(ECO_FLOW)/10_start.odb --stitch-report $(FLOW_OUT)/reports/scan_chains.txt \
-		--edits $@.tmp --stitch-out $(ECO_FLOW)/reports/scan_chains.txt \
+		--routed $(ECO_FLOW)/10_start.odb --stitch-report $(ECO_BASE)/reports/scan_chains.txt \
+		--prefix $(ECO_PREFIX) --edits $@.tmp --stitch-out $(ECO_FLOW)/reports/scan_chains.txt \
 		--report $(ECO_FLOW)/reports/10_change.txt > $(ECO_FLOW)/logs/10_change.log 2>&1 || \
 		{ tail -n 20 $(ECO_FLOW)/logs/10_change.log; exit 1; }
 	mv $@.tmp $@
@@ -120,11 +135,12 @@ $(ECO_FLOW)/reports/10_change.tcl: $(ECO_FLOW)/10_start.odb $(ECO_FLOW)/reports/
 # Exceptions of the [frozen] check, which the sign-off compares with the
 # committed copy in signoff/
 $(ECO_FLOW)/reports/frozen_except.toml: $(ECO_FLOW)/reports/10_change.tcl eco/frozen_except.py
-	python3 eco/frozen_except.py $(ECO_FLOW)/reports/10_change.txt $@
+	python3 eco/frozen_except.py --reason "$(ECO_EXCEPT_REASON)" $(ECO_FLOW)/reports/10_change.txt $@
 
 $(ECO_FLOW)/10_route.odb: $(ECO_FLOW)/reports/10_change.tcl eco/place_route.tcl flow/eco_split_pins.py eco/picture.tcl
 	$(ECO_STAGE) STAGE=10_change_route SCRIPT=eco/place_route.tcl
-	$(ECO_STAGE) picture STAGE=10_change_picture SCRIPT=eco/picture.tcl PICTURE_STAGE=10_change_cells
+	ECO_PREFIX=$(ECO_PREFIX) ECO_PICTURE_UNITS="$(ECO_PICTURE_UNITS)" \
+		$(ECO_STAGE) picture STAGE=10_change_picture SCRIPT=eco/picture.tcl PICTURE_STAGE=10_change_cells
 
 # A gate of the patched netlist turned into another must show up as a changed
 # register that the patch does not touch
@@ -171,9 +187,9 @@ $(ECO_FLOW)/views/built: $(ECO_FLOW)/12_final.gds
 	touch $@
 
 eco-views: $(ECO_FLOW)/views/built $(ECO_FLOW)/reports/frozen_except.toml
-	cmp $(FLOW_OUT)/views/sedge_iqm.lef $(ECO_FLOW)/views/sedge_iqm.lef
-	cmp $(FLOW_OUT)/views/pin_order.cfg $(ECO_FLOW)/views/pin_order.cfg
-	@echo "eco: the ECO's LEF and pin order equal release 1.0's"
+	cmp $(ECO_BASE)/views/sedge_iqm.lef $(ECO_FLOW)/views/sedge_iqm.lef
+	cmp $(ECO_BASE)/views/pin_order.cfg $(ECO_FLOW)/views/pin_order.cfg
+	@echo "eco: the ECO's LEF and pin order equal release $(ECO_BASE_RELEASE)'s"
 
 # The project's own checks on the ECO's database and patched RTL
 ECO_CHECKS = $(MAKE) --no-print-directory CHECK_OUT=$(ECO_OUT)/checks CHECK_ODB=$(ECO_FLOW)/12_final.odb \
@@ -191,8 +207,10 @@ eco-checks-bad:
 eco-reset-x: $(ECO_OUT)/design.json
 	sh $(ECO_SRC)/tb/run_reset_x.sh
 
-# Release 1.1's sign-off, beside release 1.0's in make signoff
-signoff-1.1: eco-views
+# The change's sign-off: release 1.1's in make signoff, and 1.2's on its
+# own make
+signoff-1.1: signoff-eco
+signoff-eco: eco-views
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) eco-checks || status=1; \

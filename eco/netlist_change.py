@@ -41,6 +41,8 @@ parser.add_argument("--report")
 parser.add_argument("--chain-max", type=int, default=600)
 parser.add_argument("--leaf-additions", type=int, default=4,
                     help="new flops that one clock leaf may take")
+parser.add_argument("--prefix", default="eco_",
+                    help="name prefix of the new cells and nets, which must not be taken in the routed database")
 arguments = parser.parse_args()
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|ICG)")
@@ -273,7 +275,7 @@ def change():
         edge, drive, library = match.groups()
         created[name] = new_inst("SDF%sx%s_%s" % (edge, drive, library), name)
     for name in logic:
-        created[name] = new_inst(cone_gates[name].getMaster().getName(), "eco_" + clean(name))
+        created[name] = new_inst(cone_gates[name].getMaster().getName(), arguments.prefix + clean(name))
 
     # Nets. A net driven inside the cone or by a new register is new; one driven
     # by a released register, a macro or an input port is that pin's net in the
@@ -297,7 +299,7 @@ def change():
             if len(loads) == 1 and REPEATER.match(loads[0].getInst().getMaster().getName()):
                 target = loads[0].getInst().findITerm("Y").getNet()
         elif source.getInst().getName() in created:
-            target = new_net("eco_" + clean(key))
+            target = new_net(arguments.prefix + clean(key))
             new_nets.append(target)
         else:
             inst = routed_by_name.get(source.getInst().getName())
@@ -313,8 +315,8 @@ def change():
             # A released pin with little slack feeds the new cells through a
             # buffer at the pin, so that its own paths see one pin more and
             # none of the new wire
-            tap = new_inst(TAP_BUFFER, "eco_tap_%d" % len(taps))
-            target = new_net("eco_tap_net_%d" % len(taps))
+            tap = new_inst(TAP_BUFFER, "%stap_%d" % (arguments.prefix, len(taps)))
+            target = new_net("%stap_net_%d" % (arguments.prefix, len(taps)))
             connect(tap, "A", released_net)
             connect(tap, "Y", target)
             taps[tap.getName()] = (tap, inst.findITerm(source.getMTerm().getName()))
@@ -345,8 +347,8 @@ def change():
             owner = sink.getInst().getName()
             if owner not in created:
                 continue
-            tie = new_inst(master.getName(), "eco_tie_%d" % tie_count)
-            net = new_net("eco_tie_net_%d" % tie_count)
+            tie = new_inst(master.getName(), "%stie_%d" % (arguments.prefix, tie_count))
+            net = new_net("%stie_net_%d" % (arguments.prefix, tie_count))
             tie_count += 1
             connect(tie, output.getMTerm().getName(), net)
             connect(created[owner], sink.getMTerm().getName(), net)
@@ -374,12 +376,16 @@ def change():
             disconnect(inst, pin)
             connect(inst, pin, target)
             if old is not None:
-                swept_nets.append(old)
+                swept_nets.append(old.getName())
 
     removed_cells = []
     removed_nets = 0
+    # Nets go on the list by name, since one can be reached twice, and the
+    # second visit must find it gone rather than touch a destroyed object
     while swept_nets:
-        net = swept_nets.pop()
+        net = routed.findNet(swept_nets.pop())
+        if net is None:
+            continue
         if net.isSpecial() or net.getBTerms():
             continue
         if any(iterm.isInputSignal() for iterm in net.getITerms()):
@@ -393,7 +399,7 @@ def change():
                    and any(sink.isInputSignal() for sink in iterm.getNet().getITerms())
                    for iterm in inst.getITerms()):
                 continue
-            inputs = [iterm.getNet() for iterm in input_pins(inst)]
+            inputs = [iterm.getNet().getName() for iterm in input_pins(inst)]
             removed_cells.append("%s %s" % (inst.getName(), inst.getMaster().getName()))
             for iterm in inst.getITerms():
                 if iterm.getNet() is not None and signal_net(iterm.getNet()):

@@ -1,8 +1,9 @@
-# Pictures of the change: the new gates among the configuration and state
-# pipeline cells, on the whole die and around the new cells
+# Pictures of the change: the new gates among the cells of the units that it
+# changes, on the whole die and around the new cells
 
 read_db $::env(FLOW_OUT)/10_route.odb
 set block [ord::get_db_block]
+set prefix $::env(ECO_PREFIX)
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
@@ -11,9 +12,12 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-select -type Inst -name u_config.* -highlight 1
-select -type Inst -name u_state_pipe.* -highlight 2
-select -type Inst -name eco_* -highlight 0
+set group 1
+foreach unit $::env(ECO_PICTURE_UNITS) {
+  select -type Inst -name $unit.* -highlight $group
+  incr group
+}
+select -type Inst -name ${prefix}* -highlight 0
 
 set die [$block getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
@@ -23,7 +27,7 @@ save_image -area $area -width 1600 $::env(FLOW_OUT)/reports/10_change_die.png
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-  if {[string match eco_* [$inst getName]]} {
+  if {[string match ${prefix}* [$inst getName]]} {
     set box [$inst getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
