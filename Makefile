@@ -4,7 +4,8 @@ SIGNOFF_CONFIG := signoff/sedge_iqm.toml
 SIGNOFF_THREADS := 8
 FUNCTION_NICE :=
 
-.PHONY: all test ci refmodel bench bench-mutants early reset-x signoff signoff-1.0 signoff-1.1 model clean eco12-function
+.PHONY: all test ci refmodel bench bench-mutants early reset-x signoff signoff-1.0 signoff-1.0-run signoff-1.0-checks \
+	signoff-1.1 signoff-1.1-run signoff-1.1-checks signoff-prepare model clean eco12-function
 
 all: place
 
@@ -53,26 +54,44 @@ ci: FUNCTION_NICE := nice -n 10
 test: ci
 
 # Every result from a clean checkout: release 1.0's flow to GDS and hand-off
-# views, then its sign-off beside the first stages of release 1.1 on its
-# database, then the rest of 1.1 and its sign-off. Each release gets the
-# whole sign-off run and the project's own checks, each seen to fail once on
-# a bad input. All of them run, and the target fails if any failed.
-# The ECO's detailed route peaks near 34 GB and was killed by the kernel
-# beside 1.0's sign-off on a 47 GB machine, so it waits for that sign-off.
+# views, then releases 1.1 and 1.2 as engineering changes, each on the final
+# database of the release before it. Each release gets the whole sign-off
+# run at the release bars and the project's own checks, each seen to fail
+# once on a bad input. All of them run, and the target fails if any failed.
+# A detailed route of a change peaks near 34 GB and was killed by the kernel
+# beside a sign-off run on this 47 GB machine, so each route runs with no
+# sign-off run beside it. The steps that need little memory (synthesis, the
+# functional compare, the change and the views) run beside the others.
 signoff: views
 	status=0; \
-	$(MAKE) -k -j 2 --output-sync=line signoff-1.0 eco-change || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-1.0-run signoff-prepare || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line eco-gds signoff-1.0-checks || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line eco-views eco12-change || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line eco12-route signoff-1.1-checks || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-1.1-run signoff-1.2-run || status=1; \
+	$(MAKE) signoff-1.2-checks || status=1; \
 	exit $$status
 
-signoff-1.0:
+# Release 1.1's change and release 1.2's compare, which needs 1.1's netlist
+signoff-prepare:
+	$(MAKE) eco-change
+	$(MAKE) eco12-compare
+
+signoff-1.0: signoff-1.0-run signoff-1.0-checks
+
+signoff-1.0-run:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS)
+
+signoff-1.0-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-bad || status=1; \
 	$(MAKE) -k views-sdc-bad views-lef-bad || status=1; \
 	$(MAKE) reset-x || status=1; \
 	exit $$status
+
+signoff-1.1-run: signoff-eco-run
+signoff-1.1-checks: signoff-eco-checks
 
 clean:
 	rm -rf build/*

@@ -274,6 +274,15 @@ and its "Where requests meet" table. The release 1.1 RTL of
 ``iqm_state_pipe``, ``iqm_credit``, ``iqm_config`` and ``iqm_request_gen``
 was read against them.
 
+The RTL of release 1.2 makes the move a stage earlier than the rule that we
+reviewed, at the sizing stage, steered by the read flag of ``iqm_config``
+(the answer's valid flag a cycle early) and lane 0's input-stage valid flag,
+so that the engineering change does not copy the sizing logic. The words,
+their order and the cycle in which they enter the FIFO are those of the rule
+below. Our harnesses ran the balance-stage form, and the sizing-stage form
+was checked by the bench and the Murphi model (Sedge-IQM specification,
+Verification, and Sedge-IQM protocol models).
+
 The rule holds. The answer's valid flag and lane 0's sizing-stage valid flag
 are set together exactly when the read's own U stage made a request, since
 both come from that U stage two flops later. Lane 1 is then empty, because

@@ -741,6 +741,64 @@ or filler cells that metal can turn into gates, which the kit's library does
 not have. With spares, the change would reconnect them by metal, and its
 ``[frozen]`` table would also keep ``base_layers``.
 
+Release 1.2
+-----------
+
+Release 1.2 fixes the lost request word of releases 1.0 and 1.1 (Sedge-IQM
+specification, "Where requests meet (release 1.2)"). It was made as an
+engineering change on release 1.1's final database in the same way as 1.1
+on 1.0's, with 1.1's patches applied first and 1.2's over them, so the
+ports, pins, pin order, outline, power grid and clock tree are those of
+releases 1.0 and 1.1, and the abstract LEF and ``pin_order.cfg`` of all
+three releases are equal byte for byte (``make eco12-views`` compares them
+with 1.1's).
+
+What changes at the ports is the request stream on ``creq_*`` after a
+configuration read whose update merges with the charge of a descriptor of
+the QUEUE_SELECT queue, when that charge makes a request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Words on ``creq_*``
+   * - 1.0 and 1.1
+     - The read data word alone. The queue's request-outstanding flag is set
+       all the same, so the scan sends the request again, with the retry bit
+       set, after one to two scan passes (8,192 to 16,384 cycles when the
+       block is idle, up to 1,048,576 at peak load), and RETRIES counts it.
+   * - 1.2
+     - The read data word, then at once the request word, with the retry
+       bit clear and the fields of the update with the charge applied. Both
+       are written to the request FIFO in the cycle in which the read data
+       alone was written before, so the read data leaves no later than in
+       1.0 and 1.1.
+
+Every other word keeps its content, order and timing. The request FIFO
+takes at most two words a cycle, as before, and its hold above eight entries
+is unchanged. A scheduler that treats each request as the queue's present
+need (interface document, "Credit requests and read data on creq_*") needs
+no change. It sees the request one to two scan passes earlier, and no longer
+sees the retry.
+
+Errata by release
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - 1.0
+     - 1.1
+     - 1.2
+   * - L1: the request word of a charge is lost when a configuration read merges with it in the state pipeline (the queue named by QUEUE_SELECT), and the scan repeats it after one to two passes
+     - present
+     - present
+     - fixed
+
+No other erratum of the block is known. The Sedge-IQM design review lists
+every fault found and what covers it.
+
 Sign-off status
 ---------------
 

@@ -589,21 +589,24 @@ A cycle decides at most two requests, and only U and C decide them:
   same cycle.
 - A configuration read merged in U with the charge of the QUEUE_SELECT queue
   makes the answer and, if the merged update decides one, the charge's
-  request. In release 1.2 that request moves to lane 1 at the balance stage,
-  in the cycle in which the answer reaches lane 0 there. Lane 1 is free in
-  that cycle: its word there would be the request of a charge alone at C in
-  the read's U cycle, and that cycle's only charge is the merged one. So the
-  answer and the request enter the FIFO in the same cycle, the answer
-  first, and the request goes with the queue, depth, balance and backlog
+  request. In release 1.2 that request moves to lane 1 at the sizing stage,
+  a cycle before the answer reaches lane 0 at the balance stage and takes
+  lane 0's slot there. Lane 1 is free: its word would be the request of a
+  charge alone at C in the read's U cycle, and that cycle's only charge is
+  the merged one. So the answer and the request enter the FIFO in the same
+  cycle, the answer first, and the request goes with the queue, depth, balance and backlog
   mode of the merged update, as it would on lane 0. Its retry bit is clear,
   as it is on lane 0, because only a scan visit repeats a request and a scan
   makes no read answer.
 
 This is the charge-on-its-own-lane rule that the review of release 1.1
-proposed, made in ``iqm_request_gen`` rather than in the state pipeline: the
-steer is taken from two registers (the answer's valid flag and lane 0's
-sizing-stage valid flag), and the state pipeline's U-stage outputs, which
-hold the block's worst paths, are not touched. A word of another queue's
+proposed, made in ``iqm_request_gen`` rather than in the state pipeline. The
+steer comes from two registers, the read flag of ``iqm_config`` (``rsp_next``,
+which is the answer's valid flag a cycle early) and lane 0's input-stage
+valid flag, and it only selects which lane's input-stage registers lane 1's
+sizing stage loads. The state pipeline's U-stage outputs, which hold the
+block's worst paths, are not touched, and the request is sized on lane 1
+from the same values as on lane 0. A word of another queue's
 request can never need lane 1 in the same cycle, so no third word ever has
 to enter the FIFO in one cycle, and no stall, holding register or wider FIFO
 is needed. The words that enter the FIFO in each cycle are those of a read

@@ -14,6 +14,7 @@ ECO_BASE_RELEASE := 1.0
 ECO_PREFIX := eco_
 ECO_PICTURE_UNITS := u_config u_state_pipe
 ECO_FUNCTION_OUT := build/signoff/eco_function
+ECO_COMPARE_CONFLICTS := 1000000
 ECO_EXCEPT_REASON := Release 1.1 adds the LATE_GRANTS registers to the core clock tree and removes the released gates that fed only the registers whose next state it changes
 ECO_SOURCES := design.json $(shell find rtl tb model -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 ECO_ORFS_HOME = $(abspath $(ECO_FLOW))/orfs
@@ -25,11 +26,12 @@ ECO_ORFS_RESULTS = $(ECO_ORFS_HOME)/results/asap7/sedge_iqm/base
 ECO_STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_OUT=$(ECO_FLOW) FLOW_THREADS=$(FLOW_THREADS) \
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
 
-.PHONY: eco-src eco-synth eco-change eco-route eco-final eco-gds eco-views eco-bench-mutants eco-refmodel \
-	eco-checks eco-checks-bad eco-reset-x eco-compare-bad signoff-eco
+.PHONY: eco-src eco-synth eco-compare eco-change eco-route eco-final eco-gds eco-views eco-bench-mutants eco-refmodel \
+	eco-checks eco-checks-bad eco-reset-x eco-compare-bad signoff-eco signoff-eco-run signoff-eco-checks
 
 eco-src: $(ECO_OUT)/design.json
 eco-synth: $(ECO_FLOW)/1_synth.odb
+eco-compare: $(ECO_FLOW)/reports/changed_registers.txt
 eco-change: $(ECO_FLOW)/reports/10_change.tcl
 eco-route: $(ECO_FLOW)/10_route.odb
 
@@ -101,7 +103,7 @@ $(ECO_COMPARE)/patched.v: $(ECO_FLOW)/1_synth_matched.odb eco/cut_netlist.py
 $(ECO_FLOW)/reports/changed_registers.txt: $(ECO_COMPARE)/released.v $(ECO_COMPARE)/patched.v $(ECO_CELLS) eco/changed_registers.py
 	mkdir -p $(ECO_FLOW)/reports
 	python3 eco/changed_registers.py --cells $(ECO_CELLS) --released $(ECO_COMPARE)/released.v \
-		--patched $(ECO_COMPARE)/patched.v --work $(ECO_COMPARE)/miter --out $@.tmp
+		--patched $(ECO_COMPARE)/patched.v --work $(ECO_COMPARE)/miter --conflicts $(ECO_COMPARE_CONFLICTS) --out $@.tmp
 	mv $@.tmp $@
 
 # The released final database and extraction, where the change starts
@@ -207,12 +209,20 @@ eco-checks-bad:
 eco-reset-x: $(ECO_OUT)/design.json
 	sh $(ECO_SRC)/tb/run_reset_x.sh
 
-# The change's sign-off: release 1.1's in make signoff, and 1.2's on its
-# own make
+# The change's sign-off, at the release bars, and its own checks: release
+# 1.1's in make signoff, and 1.2's on its own make
 signoff-1.1: signoff-eco
 signoff-eco: eco-views
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) signoff-eco-run || status=1; \
+	$(MAKE) signoff-eco-checks || status=1; \
+	exit $$status
+
+signoff-eco-run: eco-views
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_THREADS)
+
+signoff-eco-checks: eco-views
+	status=0; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-checks-bad || status=1; \
 	$(ECO_RELEASE_RULES) -k views-sdc-bad views-lef-bad || status=1; \

@@ -6,9 +6,11 @@
 # it first inferred, and it keeps one name of two flops that it finds equal.
 # A small change elsewhere can alter either choice: a sync-reset pattern found
 # in one netlist and not in the other changes the suffix, and two merged flops
-# may keep the other name. Such a register is paired with its released twin,
-# first by the name without its suffix, then by the same master, clock net and
-# named D net, and takes the released name. The functional compare that
+# may keep the other name, and a flop that drives an output port of its unit
+# may take the port's name. Such a register is paired with its released
+# twin, first by the name without its suffix, then by the same master, clock
+# net and named D net, then by the same master and clock net alone where
+# that leaves one of each, and takes the released name. The functional compare that
 # follows still proves every pair, so a wrong pair can only cost cells.
 # With nothing to pair, OUT is a byte copy of PATCHED.
 import re
@@ -83,6 +85,12 @@ by_wiring = pair(released_only, patched_only,
 renames.update(by_wiring)
 released_only -= set(by_wiring.values())
 patched_only -= set(by_wiring)
+by_clock = pair(released_only, patched_only, lambda name: (
+    lambda inst: (inst.getMaster().getName(), pin_net(inst, "CLK")))(
+    released_registers.get(name) or patched_registers[name]))
+renames.update(by_clock)
+released_only -= set(by_clock.values())
+patched_only -= set(by_clock)
 
 # Two renames at once, through names that neither netlist uses
 lines = []

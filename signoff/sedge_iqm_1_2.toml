@@ -18,7 +18,7 @@ gds = "$flow/12_final.gds"
 # changed cones are added (eco12_*), the released gates that fed only the
 # changed registers are removed, and the timing repair may add and resize
 # cells on the paths that the change made. No register is added, so the
-# clock tree keeps every sink.
+# clock tree keeps its sinks.
 [frozen]
 start = "build/eco/flow/12_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -27,25 +27,25 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 committed = "signoff/sedge_iqm_1_2_frozen.toml"
 built = "build/eco12/flow/reports/frozen_except.toml"
 
-# The change's own size. The patched netlist's cones of the 56 registers
-# whose next state changes hold 738 gates and no new register (the lane 1
-# balance-stage registers, with both lanes' sizing logic behind their
-# select). Cells added and removed may each be that size and 10% more, for
-# buffers at released pins and the repair's cells, and the repair may
-# resize up to 10% of it. Each new cell drives one net of its own and
-# reaches, on average, at most two released nets, so at most three nets a
-# cell are routed again.
+# The change's own size. The patched netlist's cones of the 73 registers
+# whose next state changes (lane 1's sizing-stage registers, which now
+# select lane 0's input stage for a request that a read answer displaces)
+# hold 253 gates and no new register. Cells added and removed may each be
+# that size and 10% more, for buffers at released pins and the repair's
+# cells, and the repair may resize up to 10% of it. Each new cell drives one
+# net of its own and reaches, on average, at most two released nets, so at
+# most three nets a cell are routed again.
 [[goal]]
 figure = "cells_added"
-max = 812
+max = 279
 
 [[goal]]
 figure = "cells_removed"
-max = 812
+max = 279
 
 [[goal]]
 figure = "cells_resized"
-max = 74
+max = 26
 
 [[goal]]
 figure = "cells_moved"
@@ -53,4 +53,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2436
+max = 837
