@@ -59,17 +59,18 @@ test: ci
 # run at the release bars and the project's own checks, each seen to fail
 # once on a bad input. All of them run, and the target fails if any failed.
 # A detailed route of a change peaks near 34 GB and was killed by the kernel
-# beside a sign-off run on this 47 GB machine, so each route runs with no
-# sign-off run beside it. The steps that need little memory (synthesis, the
-# functional compare, the change and the views) run beside the others.
+# beside a sign-off run on this 47 GB machine, and so was a check of a
+# sign-off run beside another sign-off run. So routes and sign-off runs go
+# one at a time, and only steps of about 3 GB go beside them (the own
+# checks, the views, synthesis and the compare).
 signoff: views
 	status=0; \
 	$(MAKE) -k -j 2 --output-sync=line signoff-1.0-run signoff-prepare || status=1; \
 	$(MAKE) -k -j 2 --output-sync=line eco-gds signoff-1.0-checks || status=1; \
 	$(MAKE) -k -j 2 --output-sync=line eco-views eco12-change || status=1; \
 	$(MAKE) -k -j 2 --output-sync=line eco12-route signoff-1.1-checks || status=1; \
-	$(MAKE) -k -j 2 --output-sync=line signoff-1.1-run signoff-1.2-run || status=1; \
-	$(MAKE) signoff-1.2-checks || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-1.1-run eco12-views || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-1.2-run signoff-1.2-checks || status=1; \
 	exit $$status
 
 # Release 1.1's change and release 1.2's compare, which needs 1.1's netlist

@@ -1177,8 +1177,9 @@ needs to tune its request timeout. Release 1.1 is made as an engineering
 change on release 1.0's routed layout, with 1.0's RTL, constraints and bench
 kept as released and the change applied over them, so that 1.0 can still be
 rebuilt exactly. Release 1.2 differs from release 1.1 only in the
-request generator's lane rule (Where requests meet (release 1.2), above),
-which fixes the lost request word of releases 1.0 and 1.1. It is made as an
+request generator's lane rule and the read flag that ``iqm_config`` gives it
+(Where requests meet (release 1.2), above), which fix the lost request word
+of releases 1.0 and 1.1. It is made as an
 engineering change on release 1.1's routed layout in the same way, with
 1.1's patches applied first and 1.2's over them. The Sedge-IQM integration notes give how the change was laid
 out.

@@ -153,7 +153,8 @@ eco-compare-bad: $(ECO_FLOW)/reports/changed_registers.txt
 	cp $(ECO_COMPARE)/patched.v.ports $(ECO_COMPARE)/bad/patched.v.ports
 	test `diff $(ECO_COMPARE)/patched.v $(ECO_COMPARE)/bad/patched.v | grep -c '^>'` -eq 1
 	python3 eco/changed_registers.py --cells $(ECO_CELLS) --released $(ECO_COMPARE)/released.v \
-		--patched $(ECO_COMPARE)/bad/patched.v --work $(ECO_COMPARE)/bad/miter --out $(ECO_COMPARE)/bad/changed.txt
+		--patched $(ECO_COMPARE)/bad/patched.v --work $(ECO_COMPARE)/bad/miter --conflicts $(ECO_COMPARE_CONFLICTS) \
+		--out $(ECO_COMPARE)/bad/changed.txt
 	test `comm -13 $< $(ECO_COMPARE)/bad/changed.txt | wc -l` -ge 1
 	@echo "eco-compare-bad: the altered gate shows `comm -13 $< $(ECO_COMPARE)/bad/changed.txt | wc -l` more changed registers"
 
@@ -162,9 +163,13 @@ endif
 # Repair at the sign-off corners, fill and the final database, with the
 # release's own scripts
 ifneq ($(FLOW_OUT),$(ECO_FLOW))
+# With nothing to repair the ECO stage copies the routed database, and Tcl's
+# copy keeps only whole seconds of its time, which a later make would take
+# for a stale database
 $(ECO_FLOW)/11_eco.odb: $(ECO_FLOW)/10_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_split_pins.py constraints/func.sdc
 	$(ECO_STAGE) STAGE=11_eco_extract SCRIPT=flow/eco_extract.tcl
 	$(ECO_STAGE) STAGE=11_eco SCRIPT=flow/eco.tcl
+	touch $@
 
 $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/11_eco.odb flow/final.tcl constraints/func.sdc
 	$(ECO_STAGE) STAGE=12_final SCRIPT=flow/final.tcl

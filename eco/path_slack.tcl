@@ -24,6 +24,8 @@ foreach {label selection} [list \
     -to [get_pins u_state_pipe.u_state_bank1.u_macro/addr_in*]] \
   "same-queue loop (bypass to bypass)" [list -from [get_cells u_state_pipe.bypass_*] \
     -to [get_cells u_state_pipe.bypass_*]] \
+  "request input into the sizing stage" [list -from [concat [get_cells u_request_gen.input_*] \
+    [get_cells u_config.read_valid*]] -to [get_cells u_request_gen.size_*]] \
   "request sizing into the balance stage" [list -from [get_cells u_request_gen.size_*] \
     -to [get_cells u_request_gen.word_*]] \
   "every path" {}] {

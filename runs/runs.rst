@@ -421,3 +421,23 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router; sign-off DRC passed
      - 9,011 of cells, the sign-off's count (databases equal to the ECO's development run)
      - ``release_1_1.rst``
+   * - release 1.2 first attempt (the move at the balance stage), change route and repair estimate
+     - 9072894
+     - detailed route, then the release's ECO stage, stopped in its second route
+     - -65.3 (19 endpoints) on the extraction after the change route
+     - -668.4
+     - +5.9
+     - 0
+     - 0 from the router
+     - not measured
+     - ``eco_1_2.rst``
+   * - release 1.2 development run (the move at the sizing stage)
+     - 960e864
+     - GDS, views, whole ``signoff run`` (``sedge_iqm_1_2``)
+     - +8.5
+     - 0
+     - +5.9
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 9,027 of cells, the sign-off's count
+     - ``eco_1_2.rst``

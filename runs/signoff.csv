@@ -16,6 +16,23 @@ sedge_iqm,setup_slack_ns,0.007599
 sedge_iqm,synth_cells,49989
 sedge_iqm,timed_endpoints,38228
 sedge_iqm,wire_length_um,660992
+sedge_iqm_1_2,bench_latency_cycles,8
+sedge_iqm_1_2,bench_one_bank_throughput_pct,63.8
+sedge_iqm_1_2,bench_throughput_pct,95.14
+sedge_iqm_1_2,cell_area_um2,9027.1
+sedge_iqm_1_2,core_area_um2,116159
+sedge_iqm_1_2,die_area_um2,119185
+sedge_iqm_1_2,die_aspect,1.5
+sedge_iqm_1_2,excepted_endpoints,244
+sedge_iqm_1_2,exceptions,22
+sedge_iqm_1_2,hold_slack_ns,0.005937
+sedge_iqm_1_2,max_delays_ns,0.9
+sedge_iqm_1_2,period_ns,1.176
+sedge_iqm_1_2,power_mw,178.706
+sedge_iqm_1_2,setup_slack_ns,0.008532
+sedge_iqm_1_2,synth_cells,50190
+sedge_iqm_1_2,timed_endpoints,38296
+sedge_iqm_1_2,wire_length_um,671345
 sedge_iqm_eco,bench_latency_cycles,8
 sedge_iqm_eco,bench_one_bank_throughput_pct,63.8
 sedge_iqm_eco,bench_throughput_pct,95.14

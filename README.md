@@ -13,7 +13,9 @@ an 850 MHz core clock.
 The picture is release 1.0's final layout, from its release run. Release
 1.1's final layout is `runs/layout_1_1.png`, and `runs/eco_cells.png` shows
 its new cells (green) among the configuration registers (yellow) and the
-state pipeline (blue).
+state pipeline (blue). Release 1.2's final layout is `runs/layout_1_2.png`,
+and `runs/eco12_cells.png` shows its new cells (green) in the request
+generator (yellow).
 
 ## Releases
 
@@ -21,6 +23,7 @@ state pipeline (blue).
 |---|---|---|---|
 | 1.0 | 93fb902 | the block as first handed off | the release run, `make signoff` from a clean clone (`runs/release.rst`) |
 | 1.1 | e115aaa | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the release run, `make signoff` from a clean clone (`runs/release_1_1.rst`); the ECO's development run in `runs/eco.rst` |
+| 1.2 | not yet named | keeps the request word of a configuration read merged with a charge of the QUEUE_SELECT queue, which 1.0 and 1.1 lose (L1), as an engineering change on 1.1's final database | the development run in `runs/eco_1_2.rst`; its release run, one `make signoff` at one commit, is not made yet |
 
 No tag names a release; each is named by the commit of its release run.
 Against 1.1's first release run at 7af5e1c (Status), commit e115aaa adds
@@ -31,7 +34,12 @@ and flow scripts of both releases are those of their release runs. Release 1.0's
 sources (`rtl/`, `constraints/`, `tb/`, `design.json`, `model/`) are kept
 as released, so that `make` still rebuilds its database exactly, and release
 1.1's RTL, bench and model changes are patches in `eco/` that the build
-applies to a copy under `build/eco/src`.
+applies to a copy under `build/eco/src`. Release 1.2's patches are in
+`eco/1_2/` and apply over 1.1's in a copy under `build/eco12/src`. Since
+e115aaa the ECO scripts take parameters for 1.2 (base database, patches,
+cell prefix), match registers that synthesis renamed, and retry unproven
+compares with `iprove`, and release 1.1's change stage gives the same
+output with them, byte for byte.
 
 Release 1.0's release run is `make signoff` from a clean clone at commit
 f72bbb5 with an empty build folder, 8 threads, into `build/flow`; the clone
@@ -117,6 +125,41 @@ release run's. Limits are those of release 1.0.
 | cell area | 9,011 um2 (1.0: 8,970) |
 | sign-off | `SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults` in `make signoff` and again with `--release` |
 
+## Targets and results, release 1.2
+
+Run: the development run of 1.2 at commit 960e864 (`runs/eco_1_2.rst`), its
+stages of `eco/1_2/eco.mk` on 1.1's final database at 8 threads, then
+`signoff run signoff/sedge_iqm_1_2.toml --record` (which wrote 1.2's row of
+`runs/signoff.csv`), `signoff run ... --release` and `make
+signoff-1.2-checks` on its final database. The release run of 1.2 is not
+made yet. Limits are those of release 1.0.
+
+| Target | Result |
+|---|---|
+| setup, func SS / TT / FF | +8.5 / +189.2 / +263.8 ps (1.1: +8.5 / +189.0 / +263.3) |
+| setup, shift SS / TT / FF | +510.6 / +599.0 / +646.4 ps |
+| hold, func and shift, SS / TT / FF | +28.1 / +16.7 / +5.9 ps |
+| [frozen] against 1.1's final database | ports, pins, pin order, outline, placement and clock tree kept; 253 cells added (253 gates, no register, no buffer), 73 removed, 0 resized, 0 moved, 604 nets routed again, within the goals of `signoff/sedge_iqm_1_2.toml` (279, 279, 26, 0, 837) |
+| LEF and pin order | equal to 1.1's byte for byte (`make eco12-views`) |
+| DRC | passed; 234,801 markers in stock classes not judged; 250 of 1,247 windows; 0 router violations |
+| LVS | passed, 0 opens of 66,776 nets, 0 shorts |
+| static IR drop | 1.61% VDD (11.3 mV), 2.69% VSS (18.8 mV) |
+| clock-pin slew at TT | 51.7 ps, 0 of 8,723 pins over |
+| slew, capacitance | 0 pins over; worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF |
+| equivalence | the final netlist equals the patched synthesis (`equiv`) and the patched RTL (`rtl`: 8,898 of 8,899 registers proved, one on random runs) |
+| bench, coverage, mutants on the patched copy | 19 of 19; 99.8% lines, 99.0% branches; 30 of 30 and 20 of 20 mutants |
+| request words decided and sent | every run of the bench with the probe (`make eco12-bench-probes`): all sent, once, in order; 1.2's bench on 1.1's RTL fails in all nine groups of merged-read cases (`make eco12-bench-bad`) |
+| throughput, one bank, latency | 95.14%, 63.80%, 8 cycles |
+| gate-level bench on the final netlist | 24 of 24 items (`signoff run`, gatesim) |
+| skew and insertion delay (own check) | core_clk 43.9 / 340.4 ps at SS, 31.3 / 231.8 ps at FF; lane clocks at most 26.6 / 99.0 ps |
+| Gray buses (own check) | passed, 8 buses of 6 bits, spread at most 52.3 ps, latest bit 429.6 ps |
+| SLVT share (own check) | 9.44% of the logic cells |
+| outline (own check) | passed, 422.820 x 281.880 um, 1,514 pins by the pin order |
+| scan chains (own check) | 20 chains as in 1.1 (no new flop): 123 flops on each lane chain, 513 to 531 on the core chains; flush passes, 595 shifts |
+| power at TT | 178.7 mW |
+| cell area | 9,027 um2 (1.1: 9,011) |
+| sign-off | `SIGNOFF PASS sedge_iqm_1_2: 30 passed; not applicable: antenna, levels, faults, record` with `--record`, then `SIGNOFF PASS sedge_iqm_1_2: 31 passed; not applicable: antenna, levels, faults` with `--release` |
+
 ## Documents
 
 - `doc/specification.rst`: the design, its stages, rates, resets, floorplan and clocking.
@@ -145,28 +188,56 @@ the flow through global placement, the floorplan and scan check on the placed
 database, and `signoff run --early` on it. For release 1.1 it runs the same
 reference model tests and `signoff run signoff/sedge_iqm_eco.toml --only
 lock,design,bench,coverage,mutants` on the patched copy (`make eco-refmodel
-eco-bench-mutants`).
+eco-bench-mutants`). For release 1.2 it runs the same on its copy with
+`signoff/sedge_iqm_1_2.toml`, the bench with the request-word and cache
+probes (`make eco12-bench-probes`), and 1.2's bench on 1.1's RTL, which must
+fail (`make eco12-bench-bad`), all from `make eco12-function`. On this
+machine `.ci/run` in a clean clone at 960e864 with an empty HOME passed in
+943 s, beside a flow stage of the development build.
 
 `make signoff` rebuilds everything from a clean checkout. Release 1.0 comes
 first (synthesis, floorplan, power grid, scan, placement, clock tree, repair,
 global and detailed routing, the ECO stage, fill, extraction, GDS and the
-hand-off views). Its whole `signoff run` and the project's own checks (Gray
-buses, skew and insertion, SLVT share, outline, scan flush, four-state
-reset), each with the bad input that it must fail on, then run beside the
-first stages of release 1.1 on its final database (synthesis, the
-functional compare and the change). 1.1's detailed route, which peaks near
-34 GB, follows alone, and then its views, whole `signoff run` and the same
-checks. The target fails if any of them fails. On the release run of 1.1 at
-8 threads, release 1.0 took 3 h 11 min to its views and 31 min more to its
-sign-off and checks, 1.1's route 49 min, and the whole target 5 h 30 min
-(`runs/release_1_1.rst`).
+hand-off views). Releases 1.1 and 1.2 follow as engineering changes, each
+on the final database of the release before it (synthesis of the patched
+RTL, the functional compare, the change, its detailed route, the release's
+ECO stage, final, GDS and views). Each release gets its whole `signoff run`
+at the release bars (`--release`) and the project's own checks (Gray buses,
+skew and insertion, SLVT share, outline, scan flush, four-state reset), each
+with the bad input that it must fail on, and 1.2 its bench on 1.1's RTL.
+The target fails if any of them fails. A detailed route peaks near 34 GB,
+and two sign-off runs together went past the machine's 47 GB in 1.2's
+development run (the kernel killed a routing check of one of them), so routes
+and sign-off runs go one at a time, with only steps of about 3 GB beside
+them. The order, with the times of the release run of 1.1 and of 1.2's
+development run at 8 threads:
+
+| Step | Beside it | Time |
+|---|---|---|
+| 1.0 to its views | | 3 h 11 min |
+| 1.0's sign-off run | 1.1's change, 1.2's synthesis and compare | 24 min |
+| 1.1's route, repair, final and GDS | 1.0's own checks | 55 min |
+| 1.1's views | 1.2's change | 11 min |
+| 1.2's route | 1.1's own checks | 46 min |
+| 1.1's sign-off run | 1.2's repair, final, GDS and views | 28 min |
+| 1.2's sign-off run | 1.2's own checks and its bench on 1.1's RTL | 29 min (the checks 18 min) |
+
+That is about 6 h 25 min in all, an estimate from these runs; the release
+run of 1.2 has not been made yet. The machine's used memory peaked at
+33.4 GB in 1.2's change route, at 29.2 GB in its sign-off run with its own
+checks beside it, and at 47.6 GB with two sign-off runs together, when the
+kernel killed a check.
 `make model` runs the Murphi models (about five minutes).
 
 Release 1.1's stages, in `eco/eco.mk`, can also run alone on a built release
 1.0: `make eco-src` (the patched copy), `eco-synth`, `eco-route` (the
 functional change, placed and routed), `eco-final`, `eco-views` (which also
 compares the LEF and pin order with 1.0's) and `signoff-1.1`. Their results
-go to `build/eco/`.
+go to `build/eco/`. Release 1.2's stages run the same rules on a built
+release 1.1 as `make eco12-src`, `eco12-synth`, `eco12-compare`,
+`eco12-change`, `eco12-route`, `eco12-views` and `signoff-1.2`, into
+`build/eco12/`, and `make model` also runs 1.2's pipeline model and its
+release 1.1 variant, which must fail.
 
 `make views` writes the hand-off views to `build/flow/views/`: GDS, abstract
 LEF with its supply pins checked, Liberty models in functional mode at SS, TT
@@ -234,16 +305,40 @@ ordered the route after that sign-off, and the run at e115aaa ran that
 order. CI on the landing of e115aaa, with the function runs at lower
 priority, passed in 962 s.
 
-No sign-off check and no item of either release is open; the known limits follow.
+Release 1.2 (the request lane rule, development run at commit 960e864,
+`runs/eco_1_2.rst`): `signoff run signoff/sedge_iqm_1_2.toml --release` on
+the development run's final database gives `SIGNOFF PASS sedge_iqm_1_2: 31
+passed; not applicable: antenna, levels, faults`, after `--record` wrote
+1.2's figures. Every own check passes on that database, every bad input
+fails as it must, and 1.2's bench fails on 1.1's RTL in every group of
+merged-read cases. `make model` runs 1.2's pipeline model clean (819,791
+states, 183 s) and finds L1 in the release 1.1 variant.
+
+Open for release 1.2: its release run, one `make signoff` at one commit
+from a clean checkout, which builds all three releases and runs their
+sign-off at the release bars, has not been made, so 1.2 has no release
+commit yet and the order of `make signoff` for three releases has not run
+whole. No sign-off check of 1.0 or 1.1 is open; the known limits follow.
 
 Known limits, not failures of any check:
 
-- Release 1.0 and 1.1 lose a request word when a configuration read merges
+- Releases 1.0 and 1.1 lose a request word when a configuration read merges
   in the state pipeline with the charge of the queue that QUEUE_SELECT
   names and that charge makes a request; the scan sends it again after one
-  or two passes. The review of release 1.1 found it (`doc/design_review.rst`),
-  the specification lists it under Requests, and no bench run covers it.
-  Release 1.1 changes only the counter and leaves it.
+  or two passes (L1 in the Sedge-IQM design review, and "Errata by
+  release" in the integration notes). Their benches have no run that shows it. Release
+  1.2 fixes it, and its bench run merged_reads fails on 1.1's RTL.
+- Release 1.2's request-word probe, which counts the words decided against
+  those sent, binds into `iqm_request_gen` and so runs on the RTL only
+  (`make eco12-bench-probes`); the sign-off bench and the gate-level runs
+  see the words at the ports alone. The bench filled the request FIFO to 13
+  words at most, short of the 15 that the hold allows. The pipeline model of
+  1.2 collapses the request generator's stages into one and lets a read
+  issue only where it can meet a charge (Sedge-IQM protocol models,
+  "Release 1.2 model").
+- The move of 1.2 is made at the sizing stage, a stage earlier than the rule
+  that the review's harnesses ran; the bench and the model checked the
+  sizing-stage form.
 - Release 1.0's bench catches 25 of 30 mutants in the draw `--seed 3` (one
   short of the bar) and stays as released. Release 1.1's bench has three
   more cases for those survivors and catches 28 of 30 in that draw and 30
