@@ -572,6 +572,12 @@ Verification). The fault was found by the review of release 1.1 (Sedge-IQM desig
 review, LATE_GRANTS counter), and release 1.1 leaves it, since it changes
 only the counter. Release 1.2 fixes it (below).
 
+``iqm_request_gen`` turns request decisions from U and C (up to two a cycle)
+into request words, and merges configuration read data, through a 16-entry
+FIFO onto ``creq_*``. The requested bytes are computed from the depth, balance
+and backlog mode of the updated entry and the class registers, as the
+interface document gives.
+
 Where requests meet (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -594,10 +600,10 @@ A cycle decides at most two requests, and only U and C decide them:
   lane 0's slot there. Lane 1 is free: its word would be the request of a
   charge alone at C in the read's U cycle, and that cycle's only charge is
   the merged one. So the answer and the request enter the FIFO in the same
-  cycle, the answer first, and the request goes with the queue, depth, balance and backlog
-  mode of the merged update, as it would on lane 0. Its retry bit is clear,
-  as it is on lane 0, because only a scan visit repeats a request and a scan
-  makes no read answer.
+  cycle, the answer first, and the request goes with the queue, depth,
+  balance and backlog mode of the merged update, as it would on lane 0. Its
+  retry bit is clear, as it is on lane 0, because only a scan visit repeats
+  a request and a scan makes no read answer.
 
 This is the charge-on-its-own-lane rule that the review of release 1.1
 proposed, made in ``iqm_request_gen`` rather than in the state pipeline. The
@@ -606,27 +612,21 @@ which is the answer's valid flag a cycle early) and lane 0's input-stage
 valid flag, and it only selects which lane's input-stage registers lane 1's
 sizing stage loads. The state pipeline's U-stage outputs, which hold the
 block's worst paths, are not touched, and the request is sized on lane 1
-from the same values as on lane 0. A word of another queue's
-request can never need lane 1 in the same cycle, so no third word ever has
-to enter the FIFO in one cycle, and no stall, holding register or wider FIFO
-is needed. The words that enter the FIFO in each cycle are those of a read
+from the same values as on lane 0. A word of another queue's request can
+never need lane 1 in the same cycle, so no third word ever has to enter the
+FIFO in one cycle, and no stall, holding register or wider FIFO is needed. The words that enter the FIFO in each cycle are those of a read
 of one queue beside a charge alone of another, which releases 1.0 and 1.1
 already meet, at the same cycles, so the bound of the hold under Issue
 arbiter (no operation issues while the FIFO holds more than 8 entries, and
 it never holds more than 15) is unchanged, and the change costs no slot at
-peak. The merged read and charge words take two of the
-FIFO's entries where releases 1.0 and 1.1 wrote one.
+peak. The merged read and charge words take two of the FIFO's entries
+where releases 1.0 and 1.1 wrote one. The sustained workload of the bench
+runs at 95.14% of peak on release 1.2 (Verification, below).
 
 Order: the answer and the request of a merged update are both made at its U
 stage, and the answer is written first. Every other word keeps its cycle, so
 words leave in the order of the updates that made them, and within one
 update the answer leaves before the request.
-
-``iqm_request_gen`` turns request decisions from U and C (up to two a cycle)
-into request words, and merges configuration read data, through a 16-entry
-FIFO onto ``creq_*``. The requested bytes are computed from the depth, balance
-and backlog mode of the updated entry and the class registers, as the
-interface document gives.
 
 Rates
 -----
@@ -1098,8 +1098,10 @@ dequeued descriptor, and the answer's cycle then gives the offset of the
 others. The reads reached offsets -4 to +7 around the charge (the dequeue's
 own cycle cannot hold a read, since each cycle issues one operation). The
 workload gave 95.14% of peak, one_class 63.80% and the latency 8 cycles at
-worst. Coverage was 99.80% of lines and 98.94% of branches, and the bench
-caught 30 of 30 mutants and 20 of 20 in control logic, in about 6 minutes.
+worst. Coverage was 99.80% of lines and 98.96% of branches, and the bench
+caught 30 of 30 mutants and 20 of 20 in control logic, in about 6 minutes at
+4 threads on the RTL of commit 960e864, and the same in the whole sign-off
+runs of 1.2's development database.
 
 The sign-off bench may not reach inside the design, and a flat netlist has
 no ``iqm_request_gen``, so the words are counted by a probe that only ``make

@@ -147,7 +147,7 @@ made yet. Limits are those of release 1.0.
 | clock-pin slew at TT | 51.7 ps, 0 of 8,723 pins over |
 | slew, capacitance | 0 pins over; worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF |
 | equivalence | the final netlist equals the patched synthesis (`equiv`) and the patched RTL (`rtl`: 8,898 of 8,899 registers proved, one on random runs) |
-| bench, coverage, mutants on the patched copy | 19 of 19; 99.8% lines, 99.0% branches; 30 of 30 and 20 of 20 mutants |
+| bench, coverage, mutants on the patched copy | 19 of 19; 99.80% lines, 98.96% branches; 30 of 30 and 20 of 20 mutants |
 | request words decided and sent | every run of the bench with the probe (`make eco12-bench-probes`): all sent, once, in order; 1.2's bench on 1.1's RTL fails in all nine groups of merged-read cases (`make eco12-bench-bad`) |
 | throughput, one bank, latency | 95.14%, 63.80%, 8 cycles |
 | gate-level bench on the final netlist | 24 of 24 items (`signoff run`, gatesim) |
@@ -192,8 +192,9 @@ eco-bench-mutants`). For release 1.2 it runs the same on its copy with
 `signoff/sedge_iqm_1_2.toml`, the bench with the request-word and cache
 probes (`make eco12-bench-probes`), and 1.2's bench on 1.1's RTL, which must
 fail (`make eco12-bench-bad`), all from `make eco12-function`. On this
-machine `.ci/run` in a clean clone at 960e864 with an empty HOME passed in
-943 s, beside a flow stage of the development build.
+machine `.ci/run` in a clean clone with an empty HOME passed in 943 s at
+960e864 (beside a flow stage of the development build) and in 1,067 s at
+786d8b1.
 
 `make signoff` rebuilds everything from a clean checkout. Release 1.0 comes
 first (synthesis, floorplan, power grid, scan, placement, clock tree, repair,
