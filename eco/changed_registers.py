@@ -113,7 +113,6 @@ if ports_changed:
     fail("output ports change, which the engineering change does not handle: %s" % " ".join(ports_changed[:10]))
 
 
-
 def reprove(index):
     """True when iprove shows the compare output to be the constant 1."""
     cone = work / ("cone_%d.blif" % index)

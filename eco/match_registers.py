@@ -76,21 +76,23 @@ patched_registers = registers(patched)
 released_only = set(released_registers) - set(patched_registers)
 patched_only = set(patched_registers) - set(released_registers)
 
-# By name without the flop kind, then by wiring
-renames = pair(released_only, patched_only, lambda name: SUFFIX.sub("", name))
-released_only -= set(renames.values())
-patched_only -= set(renames)
-by_wiring = pair(released_only, patched_only,
-                 lambda name: wiring(released_registers.get(name) or patched_registers[name]))
-renames.update(by_wiring)
-released_only -= set(by_wiring.values())
-patched_only -= set(by_wiring)
-by_clock = pair(released_only, patched_only, lambda name: (
-    lambda inst: (inst.getMaster().getName(), pin_net(inst, "CLK")))(
-    released_registers.get(name) or patched_registers[name]))
-renames.update(by_clock)
-released_only -= set(by_clock.values())
-patched_only -= set(by_clock)
+
+def clocking(inst):
+    return (inst.getMaster().getName(), pin_net(inst, "CLK"))
+
+
+def register(name):
+    return released_registers.get(name) or patched_registers[name]
+
+
+# By name without the flop kind, then by wiring, then by clock alone
+renames = {}
+for key in (lambda name: SUFFIX.sub("", name), lambda name: wiring(register(name)),
+            lambda name: clocking(register(name))):
+    found = pair(released_only, patched_only, key)
+    renames.update(found)
+    released_only -= set(found.values())
+    patched_only -= set(found)
 
 # Two renames at once, through names that neither netlist uses
 lines = []

@@ -6,10 +6,11 @@
 ECO12_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch \
 	eco/1_2/rtl.patch eco/1_2/bench.patch eco/1_2/model.patch eco/1_2/murphi.patch
 
+ECO12_OUT := build/eco12
+
 # The compare's fraig gives up within seconds at 10,000 conflicts on the
 # cones that it cannot prove, and iprove then decides them. At 1,000,000
 # conflicts it spent 18 minutes on 1.2's netlists for the same outcome.
-ECO12_OUT := build/eco12
 ECO12 = $(MAKE) --no-print-directory ECO_OUT=$(ECO12_OUT) ECO_BASE=build/eco/flow ECO_BASE_RELEASE=1.1 \
 	ECO_CONFIG=signoff/sedge_iqm_1_2.toml ECO_PATCHES="$(ECO12_PATCHES)" ECO_PREFIX=eco12_ \
 	ECO_PICTURE_UNITS=u_request_gen ECO_FUNCTION_OUT=build/signoff/eco12_function ECO_COMPARE_CONFLICTS=10000 \
