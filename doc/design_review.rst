@@ -318,7 +318,7 @@ documents, not in the rule.
    * - L6. No bench run exercises the rule. The specification says that no run of the bench places a read beside a charge of the selected queue, and the Verification table's hazards run places its read beside a charge of another queue. So the 1.1 request generator, with the rule removed, would pass every run that the table names, and a mutant of the steer would survive.
      - medium
      - Specification, Verification table, hazards: "in release 1.2 also reads of a queue register, a counter and a class register with QUEUE_SELECT set to the dequeued queue, at offsets 0 to 4 around its charge, where the charge makes a request, once with ``creq_ready`` high and once with the request FIFO above its hold threshold. Every word is sent once, and the request word follows the answer." The sentence under Requests that no run places such a read then names this case for release 1.2.
-     - The bench's merged_reads run (release 1.2, under Verification in the specification), which fails on release 1.1's RTL (``make eco12-bench-bad``). The review harness also fails with the 1.1 request generator and with two mutants of the steer.
+     - The bench's merged_reads run (release 1.2, under Verification in the specification), which fails on release 1.1's RTL (``make eco12-bench-bad``). Both review harnesses also fail with the 1.1 request generator, and the abstract harness with two mutants of the steer.
 
 We worked these cases cycle by cycle through the specification and the RTL.
 "Review harness" means two Verilator simulations written for this review and
@@ -376,9 +376,11 @@ and two of 2,000,000, two with a core reset) and the abstract harness 14 runs
 of 2,000,000 cycles. Every run passed with every word sent once and in order.
 The abstract harness failed with the 1.1 request generator, with a steer
 that does not set lane 1's valid flag and with a steer taken one stage early,
-and the full harness failed with the 1.1 request generator. The
-release 1.2 RTL patch of the engineering change gave the same passing
-results in four runs of each harness.
+and the full harness failed with the 1.1 request generator. The first
+release 1.2 RTL patch (commit aecf67e), which made the move at the balance
+stage as above, gave the same passing results in four runs of each harness.
+The RTL that release 1.2 ships makes the move at the sizing stage, and these
+harnesses did not run it. The next section reviews that form.
 
 Not checked: the bench, the Python reference model and the Murphi models were
 neither read for this change nor run, and the protocol models still leave out
@@ -388,3 +390,175 @@ entries or fewer. Only the abstract harness reached 15, and it trusts our
 reading of the issue rules. No synthesis, timing or gate simulation of the
 steer mux was made, and the engineering change flow and the integration
 notes for release 1.2 were not read.
+
+Request lane rule at the sizing stage (release 1.2)
+---------------------------------------------------
+
+This review covers the form of the rule that release 1.2 ships, with the move
+at the sizing stage. We read the specification's Resets, Stages, Cache and
+bypass, Issue arbiter, Scan, Late grants, Requests, "Where requests meet
+(release 1.2)", Verification and Releases sections, the interface
+document's sections on credit requests and read data, configuration and link
+cells, registers and "Where requests meet", and the section above. The RTL
+is release 1.0's with the patches of releases 1.1 and 1.2 applied, equal to
+the project's own patched copy. ``iqm_request_gen``, ``iqm_config``,
+``iqm_state_pipe`` and ``iqm_credit`` were read in full, ``sedge_iqm`` for
+its wiring and the shared core reset, and the other units for their ports
+and handshakes only.
+
+The rule holds. Take a configuration read in U in cycle t whose update merges
+with the charge of the QUEUE_SELECT queue and makes a request. The read
+strobe and lane 0's request come from that U stage, and lane 1 is empty,
+because a lane 1 request needs a charge alone and the only charge of t is the
+merged one. At the end of t, ``read_valid`` in ``iqm_config`` and lane 0's
+input-stage valid flag are set together, so the steer is taken in t + 1 and
+lane 1's sizing stage loads lane 0's fields at its end, while lane 0 keeps a
+copy. ``rsp_valid`` follows ``read_valid`` by one flop, so at the end of
+t + 2 the answer takes lane 0's balance-stage slot in place of that copy.
+Both words enter the request FIFO at the end of t + 3, the answer first. The
+converse holds too. A steer needs a read and a lane 0 request from the same
+U stage, which holds one operation, so the request is the read's own and the
+answer always comes a cycle later. A core reset that clears ``rsp_valid``
+clears both sizing stages at the same edge, so lane 0's copy is never sent.
+The hold bound is that of releases 1.0 and 1.1: the move changes only the
+lane of a word that was already its DEQ's one word, so the FIFO never holds
+more than 15 entries.
+
+No failing case of the rule was found, in the RTL or in any run. The table
+lists the weaknesses that we found. L7 lies in the request sizing of every
+release, outside the change. L8 to L10 concern the change's testability and
+robustness, and L11 was a fault in the text of the section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L7. A class whose REQ_SIZE minimum is 0 asks for its deficit alone outside backlog mode. A scheduler that grants what was asked leaves the balance at zero, which is not eligible, and the grant's update then asks for 0 bytes, again and again. The queue never sends. With a minimum of 0 in every class and the ON thresholds at 16,383, two runs on release 1.2 sent 466,936 and 475,783 requests for 0 bytes and still held all 8,192 descriptors when they stopped, and one run on release 1.1 sent 466,936. Release 1.0 sizes requests in the same way.
+     - medium
+     - No RTL change in release 1.2, because the fix would reach the request generator's sizing beyond the change. The interface document gives the minimum request a lower limit of one byte as a programming rule, and the errata list of the integration notes names L7 for every release. A later release can size every request at one byte or more.
+     - Review harness (full, zero-minimum traffic), seeds 1 and 2 on release 1.2 and seed 1 on release 1.1, each failing as it should. Release 1.0 by reading. No bench run programs a minimum of 0 (the smallest is 7 bytes).
+   * - L8. The steer's mux of lane 1's fields cannot be seen at the block's ports. ``iqm_state_pipe`` drives lane 1's inputs from the charge engine whether or not the charge is alone, so in a merged cycle they already hold the merged queue's id, depth, balance and backlog mode (13,503 of 13,503 steers in the full harness), and the class values follow from the queue. Mutants that keep lane 1's own backlog flag or minimum pass every block-level run.
+     - low
+     - None in the RTL, because the unit's own rule needs the mux. Only a unit-level test of ``iqm_request_gen`` with lane 1's inputs unrelated to lane 0's can kill such a mutant, as the abstract harness drives them. The project's bench has no such test.
+     - Abstract harness (both mutants fail 10 of 10 runs). The full harness and the bench cannot see them.
+   * - L9. Nothing guards or asserts that lane 1 is free when the steer is taken. If a lane 1 word ever met a steer, the moved request would overwrite it. The state pipeline cannot make that case. Forced into the abstract harness in three runs, it lost 1,212, 1,673 and 1,001 words.
+     - low
+     - None in release 1.2. An assertion in the bench's probe that the steer and lane 1's input valid flag are never set together would make a later change to the charge lane fail a test instead of losing words.
+     - Abstract harness with forced lane 1 words (3 of 3 runs fail as they should)
+   * - L10. Lane 0 keeps its copy of a moved request, and only the answer, a cycle later, keeps it from being sent. That is correct while ``rsp_valid`` is ``read_valid`` delayed by one flop on the same reset. A later change that delays the answer (a wait state for a slow register, for example) would send the request twice.
+     - low
+     - None needed now. An assertion that ``rsp_valid`` equals the previous cycle's ``read_valid`` would guard it.
+     - Both harnesses: the mutants without lane 0's valid term and with the steer a cycle late send words twice. A mutant that clears lane 0's copy on a move is equivalent in both.
+   * - L11. The section above said that its harnesses ran the balance-stage form, and also that the release 1.2 RTL patch passed four runs of each harness, and its L6 row credited the full harness with failing on steer mutants.
+     - low
+     - The section now says that the patch those harnesses ran was the first, balance-stage one, and which harness failed on which build.
+     - Reading
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - Read merged with a charge that makes a request, ``creq_ready`` high
+     - A read of STATUS (tag 0x9e) is in U in cycle 2,663 with the charge of queue 4,926 (depth 112, balance -1,178, backlog mode). The steer is taken in 2,664, and in 2,666 lane 1 holds the request and lane 0 the answer. The answer leaves in 2,667 and the request in 2,668, with the merged update's fields.
+     - Full harness, traced (seed 5), and 13,503 such merges in 40 runs
+   * - Every register kind read in such a merge
+     - Each answer has its tag and data, and the request follows it. By address: STATUS 1,554, QUEUE_SELECT 1,518, QUEUE_BALANCE 1,465, QUEUE_STATE 1,612, REQ_THRESHOLD 1,457, REQ_SIZE 1,514, counters 0x100 to 0x109 1,434, LATE_GRANTS 1,467, unused addresses 1,482.
+     - Full harness
+   * - Merged read whose charge makes no request, and a merged write
+     - The answer goes alone on lane 0, and a write's request stays on lane 0. Nothing moves.
+     - Full harness (170,459 reads, 5,316 writes), abstract harness (115,794 reads)
+   * - Back-to-back reads, and steers one or two cycles apart
+     - A read beside a merged one has no lane 0 request of its own U stage, so its flag moves nothing.
+     - Full harness (3,910 merges next to another read), abstract harness (2,937 close steers)
+   * - Lane 1 word of another queue in the cycle before or after a steer
+     - It enters in its own cycle and keeps its place.
+     - Full harness (20 cases), abstract harness (74,553 cases)
+   * - ``creq_ready`` low, hold set, FIFO near full
+     - The pair is written without a stall. The FIFO reached 15 entries in each of the 40 abstract runs and never held 16. The full harness peaked at 14.
+     - Full harness (4,348 merges with ``creq_ready`` low, 144 with the hold set), abstract harness (227,209 steers with ``creq_ready`` low, 32,701 with the hold set)
+   * - Class-register or QUEUE_SELECT write in the three cycles before a merged read
+     - The moved request is sized with the class values of the read's U cycle, as on lane 0.
+     - Full harness (1,011 cases), abstract harness (108,734 cases)
+   * - Core reset between the read flag and the answer
+     - The pair is dropped whole, and no half of it leaves after the reset.
+     - Full harness (147 resets one to six cycles after a merged read with a request), abstract harness (305 resets within five cycles of a steer)
+   * - Scan retries, LATE_GRANTS and other counters
+     - A scan never shares U with a read, so the moved request's retry bit is clear. Counter reads count the events of the read's U cycle, as for any read.
+     - Full harness (23,779 retry words, counter model fed from the event pulses)
+
+"Review harness" here means two Verilator simulations written for this review
+and not kept in the repository, both run at two-state with random initial
+values. The full harness joins ``iqm_state_pipe`` (17 cache entries),
+``iqm_config`` and ``iqm_request_gen`` with the real enqueue, descriptor
+store, ready FIFO and dequeue units and the SRAM models. A stub of the
+link-operation FIFO feeds it reads of every register kind, writes and
+descriptors on one to twelve hot queues, and a scheduler stub answers
+request words with grants after 4 to 2,000 cycles, drops up to 15% of them,
+halves some and sends unasked and negative grants, pauses and resumes.
+``creq_ready`` and ``deq_ready`` are throttled, and core resets come at
+random and just after merged reads. Its scoreboard predicts every word from
+the U and C decisions in the order answer, lane 0, lane 1, computes each
+request's credit and answer from its own model of the registers and
+counters, checks that every word leaves once, in order and unchanged, and
+that every descriptor leaves once and in order, and ends with a drain that
+must empty the block. The abstract harness drives ``iqm_request_gen`` alone
+from a model of the issue rules in which nearly every operation makes a
+word, so that the FIFO reaches its bound, with random lane 1 inputs in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Full harness
+     - Abstract harness
+   * - Release 1.2
+     - 40 of 40 runs pass (seeds 1 to 40, 42,383,890 cycles, 4,544,582 words, FIFO peak 14)
+     - 40 of 40 pass (seeds 1 to 40, 200,000,000 cycles, 1,620,663 steers, FIFO peak 15)
+   * - Release 1.1's request generator
+     - 10 of 10 fail, 1,073 request words lost, all of merged reads
+     - 10 of 10 fail, 71,247 words lost
+   * - Steer inverted
+     - 10 of 10 fail
+     - 10 of 10 fail
+   * - Steer without lane 0's valid term
+     - 10 of 10 fail
+     - 10 of 10 fail
+   * - Steer a cycle late (on ``rsp_valid``)
+     - 10 of 10 fail
+     - 10 of 10 fail
+   * - Move without lane 1's valid flag
+     - 10 of 10 fail
+     - 10 of 10 fail
+   * - Lane 1 keeps its own backlog flag, or its own minimum
+     - 10 of 10 pass each (L8)
+     - 10 of 10 fail each
+   * - Lane 0's copy cleared on a move
+     - 10 of 10 pass (equivalent)
+     - 10 of 10 pass (equivalent)
+
+The mutant builds ran seeds 1 to 10, with 400,000 cycles of traffic in the
+full harness and 1,000,000 cycles in the abstract harness.
+
+Not checked: the link receive side, the lanes and their clocks are replaced
+by the FIFO stub, and the harness drives the synchronized core reset
+directly. The scoreboard takes request fields and queue-register data from
+the state pipeline's own outputs, so a fault in ``iqm_credit`` or the state
+pipeline that gave consistent wrong fields would pass it, and only the
+descriptor check and the drain are end to end. The full harness reached 14
+FIFO entries, not 15, and put a lane 1 word next to a steer in only 20
+cases; both were reached in volume only by the abstract harness, which
+trusts our reading of the issue rules and leaves out the scan phase, the
+room checks and the high-water mark. No formal proof, four-state or
+gate-level simulation, synthesis, timing or equivalence check of the steer
+was made here, and the bench, its probe, the Python reference model, the
+Murphi models and the integration notes were not read or run for this
+review. In two of the three forced lane 1 runs of L9, the words lost were
+one fewer than the forced cycles, and we did not trace why.

@@ -803,6 +803,10 @@ Errata by release
      - present
      - present
      - fixed
+   * - L7: with a REQ_SIZE minimum of 0, a queue outside backlog mode whose grant leaves its balance exactly at zero asks for 0 bytes, and a scheduler that grants what was asked never lets it send. Software must program a minimum of at least one byte.
+     - present
+     - present
+     - present
 
 No other erratum of the block is known. The Sedge-IQM design review lists
 every fault found and what covers it.

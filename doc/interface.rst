@@ -457,6 +457,13 @@ The reset values of REQ_THRESHOLD and REQ_SIZE are the same for every class:
 ON 4, OFF 1, a minimum request of 12,000 bytes (eight packets of 1,500 bytes)
 and a backlog shift of 11 (2,048 bytes a descriptor).
 
+Software must program a minimum request of at least one byte. Outside backlog
+mode a request asks for the deficit plus the minimum, so with a minimum of 0
+a grant of exactly the amount asked leaves the balance at zero, the queue is
+not eligible, and its next request asks for 0 bytes. A scheduler that grants
+what was asked then never lets the queue send. This holds for every release
+(L7 in the Sedge-IQM design review).
+
 QUEUE_BALANCE and QUEUE_STATE are read through the state pipeline, so they
 give the queue's state after every operation that came before the read cell. From
 release 1.1, a read of LATE_GRANTS likewise counts every late grant among the

@@ -337,9 +337,19 @@ Known limits, not failures of any check:
   1.2 collapses the request generator's stages into one and lets a read
   issue only where it can meet a charge (Sedge-IQM protocol models,
   "Release 1.2 model").
-- The move of 1.2 is made at the sizing stage, a stage earlier than the rule
-  that the review's harnesses ran; the bench and the model checked the
-  sizing-stage form.
+- A second review ran the sizing-stage form that 1.2 ships in two harnesses
+  of its own (80 runs, every one passing, and failing on 1.1's request
+  generator and on the steer's mutants) and found no failing case of the
+  rule. Two mutants of the steer's lane 1 field mux are out of reach of the
+  block's ports and are caught only by that review's unit-level harness, and
+  the steer has no assertion that lane 1 is free (L8 to L10 in the Sedge-IQM
+  design review, "Request lane rule at the sizing stage (release 1.2)").
+- Every release asks for 0 bytes, again and again, for a queue outside
+  backlog mode whose balance a grant leaves at exactly zero when its class's
+  REQ_SIZE minimum is 0, and such a queue never sends. The interface
+  document makes a minimum of at least one byte a programming rule (L7, in
+  the errata list of the integration notes). No bench run programs a
+  minimum of 0.
 - Release 1.0's bench catches 25 of 30 mutants in the draw `--seed 3` (one
   short of the bar) and stays as released. Release 1.1's bench has three
   more cases for those survivors and catches 28 of 30 in that draw and 30
