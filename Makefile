@@ -17,6 +17,7 @@ include eco/eco.mk
 include eco/1_2/eco.mk
 include eco/1_2/model.mk
 include eco/1_2/bench.mk
+include eco/1_2/unit.mk
 
 # Reference model
 refmodel:
@@ -46,7 +47,8 @@ ci: refmodel bench-mutants bench-cache bench-cache-bad reset-x gpl flow-check fl
 # of them runs on a make of its own
 eco12-function:
 	$(MAKE) eco12-src
-	$(MAKE) -k -j 4 FUNCTION_NICE="$(FUNCTION_NICE)" eco12-refmodel eco12-bench-mutants eco12-bench-probes eco12-bench-bad
+	$(MAKE) -k -j 4 FUNCTION_NICE="$(FUNCTION_NICE)" eco12-refmodel eco12-bench-mutants eco12-bench-probes eco12-bench-bad \
+		eco12-unit eco12-unit-bad
 
 # The function runs yield the cores to the flow, which is CI's longest chain
 ci: FUNCTION_NICE := nice -n 10

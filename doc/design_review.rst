@@ -443,8 +443,8 @@ robustness, and L11 was a fault in the text of the section above.
      - Review harness (full, zero-minimum traffic), seeds 1 and 2 on release 1.2 and seed 1 on release 1.1, each failing as it should. Release 1.0 by reading. No bench run programs a minimum of 0 (the smallest is 7 bytes).
    * - L8. The steer's mux of lane 1's fields cannot be seen at the block's ports. ``iqm_state_pipe`` drives lane 1's inputs from the charge engine whether or not the charge is alone, so in a merged cycle they already hold the merged queue's id, depth, balance and backlog mode (13,503 of 13,503 steers in the full harness), and the class values follow from the queue. Mutants that keep lane 1's own backlog flag or minimum pass every block-level run.
      - low
-     - None in the RTL, because the unit's own rule needs the mux. Only a unit-level test of ``iqm_request_gen`` with lane 1's inputs unrelated to lane 0's can kill such a mutant, as the abstract harness drives them. The project's bench has no such test.
-     - Abstract harness (both mutants fail 10 of 10 runs). The full harness and the bench cannot see them.
+     - None in the RTL, because the unit's own rule needs the mux. Only a unit-level test of ``iqm_request_gen`` with lane 1's inputs unrelated to lane 0's can kill such a mutant. The project's unit test of the request generator (``make eco12-unit``, specification, Verification) drives them so, and ``make eco12-unit-bad`` runs it on both mutants.
+     - Unit test of the request generator: seeds 1 to 8 of 1,000,000 cycles pass on release 1.2, and a run of 200,000 cycles fails on the moved request with each mutant (452 and 619 words wrong in 944 steers). Abstract harness (both mutants fail 10 of 10 runs). The full harness and the bench cannot see them.
    * - L9. Nothing guards or asserts that lane 1 is free when the steer is taken. If a lane 1 word ever met a steer, the moved request would overwrite it. The state pipeline cannot make that case. Forced into the abstract harness in three runs, it lost 1,212, 1,673 and 1,001 words.
      - low
      - None in release 1.2. An assertion in the bench's probe that the steer and lane 1's input valid flag are never set together would make a later change to the charge lane fail a test instead of losing words.

@@ -1118,6 +1118,54 @@ passes only if every group of merged_reads cases fails on the charge's
 missing request word and the probe finds a word decided and never sent,
 which they do.
 
+Neither the bench nor the probe can see the steer's mux of lane 1's fields,
+because in a merged cycle the state pipeline already drives lane 1's inputs
+with the merged queue's fields (L8 in the Sedge-IQM design review). So
+``make eco12-unit`` tests ``iqm_request_gen`` of release 1.2's copy alone, in
+a Verilator testbench under ``eco/1_2/unit``. A model of the issue rules
+drives both lanes and the read answer inputs, with random lane 1 fields
+unrelated to lane 0's in every cycle, ``creq_ready`` throttled, no issue
+while ``creq_hold`` is high, core resets at random and one to six cycles
+after a steer, and class registers rewritten by configuration writes. The
+scoreboard predicts every word of each U cycle (answer, lane 0, lane 1) with
+its fields and credit. A run fails on a word lost, sent twice, out of order
+or changed, on ``creq_*`` changing before its transfer, on a FIFO of more
+than 15 words, on a word still unsent after the drain, and on reaching its
+time limit or running fewer cycles than asked. An assertion stops the run
+if a steer meets a lane 1 word at the input stage (L9). It watches only the
+model's own traffic and does not guard the state pipeline. On release 1.2's
+RTL, at the commit that added the test, seeds 1 to 8 of 1,000,000 cycles each passed with 50,640
+steers (7,266 with ``creq_ready`` low and 1,078 with the hold set), 3,278
+class writes in the three cycles before a steer and 1,036 resets within six
+cycles after one. The FIFO reached 15 words in six runs and 14 in two. The
+target took about 11 s at two threads, its build included.
+
+``make eco12-unit-bad`` runs seed 1 for 200,000 cycles on each bad input
+below, and passes only if every run fails with the error given. It took
+about 35 s, its six builds included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - First error of its kind
+   * - Release 1.1's generator (1.2's copy with 1.2's patch taken out)
+     - moved request never sent (866 words lost, 881 steers)
+   * - Lane 1 keeps its own backlog flag
+     - moved request differs in credit and backlog (452 words wrong, 944 steers)
+   * - Lane 1 keeps its own minimum
+     - moved request differs in credit (619 words wrong, 944 steers)
+   * - Hold level 10 instead of 8
+     - request FIFO holds 16 words
+   * - Head word moved on without ``creq_ready``
+     - ``creq_data`` changed before its transfer
+   * - Lane 1 words forced into steer cycles, on 1.2's generator
+     - the assertion, in cycle 1,061
+   * - No drain, on 1.2's generator
+     - 3 predicted words never sent
+   * - No time allowed, on 1.2's generator
+     - time limit reached, with 0 of 200,000 cycles run
+
 Two checks are too slow for the sign-off bench, whose runs mutants and gate
 simulation repeat many times:
 

@@ -190,8 +190,10 @@ reference model tests and `signoff run signoff/sedge_iqm_eco.toml --only
 lock,design,bench,coverage,mutants` on the patched copy (`make eco-refmodel
 eco-bench-mutants`). For release 1.2 it runs the same on its copy with
 `signoff/sedge_iqm_1_2.toml`, the bench with the request-word and cache
-probes (`make eco12-bench-probes`), and 1.2's bench on 1.1's RTL, which must
-fail (`make eco12-bench-bad`), all from `make eco12-function`. On this
+probes (`make eco12-bench-probes`), 1.2's bench on 1.1's RTL, which must
+fail (`make eco12-bench-bad`), and the unit test of the request generator
+with its bad copies (`make eco12-unit`, `make eco12-unit-bad`), all from
+`make eco12-function`. On this
 machine `.ci/run` in a clean clone with an empty HOME passed in 943 s at
 960e864 (beside a flow stage of the development build) and in 1,067 s at
 786d8b1.
@@ -341,9 +343,11 @@ Known limits, not failures of any check:
   of its own (80 runs, every one passing, and failing on 1.1's request
   generator and on the steer's mutants) and found no failing case of the
   rule. Two mutants of the steer's lane 1 field mux are out of reach of the
-  block's ports and are caught only by that review's unit-level harness, and
-  the steer has no assertion that lane 1 is free (L8 to L10 in the Sedge-IQM
-  design review, "Request lane rule at the sizing stage (release 1.2)").
+  block's ports and are caught only by the unit test of the request
+  generator (`make eco12-unit-bad`). Its assertion that lane 1 is free at a
+  steer watches the unit test's own traffic, so nothing in the block asserts
+  it (L8 to L10 in the Sedge-IQM design review, "Request lane rule at the
+  sizing stage (release 1.2)").
 - Every release asks for 0 bytes, again and again, for a queue outside
   backlog mode whose balance a grant leaves at exactly zero when its class's
   REQ_SIZE minimum is 0, and such a queue never sends. The interface
