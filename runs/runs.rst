@@ -441,3 +441,33 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router; sign-off DRC passed
      - 9,027 of cells, the sign-off's count
      - ``eco_1_2.rst``
+   * - release 1.2 release run (exit status 0), release 1.0's part
+     - 16ca45e
+     - GDS, views, whole ``signoff run --release`` (``sedge_iqm``)
+     - +7.6
+     - 0
+     - +5.9
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 8,970 of cells, the sign-off's count (databases equal to 1.0's release run)
+     - ``release_1_2.rst``
+   * - release 1.2 release run (exit status 0), release 1.1's part
+     - 16ca45e
+     - GDS, views, whole ``signoff run --release`` (``sedge_iqm_eco``)
+     - +8.5
+     - 0
+     - +5.9
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 9,011 of cells, the sign-off's count (databases equal to 1.1's release run)
+     - ``release_1_2.rst``
+   * - release 1.2 release run (exit status 0), release 1.2's part
+     - 16ca45e
+     - GDS, views, whole ``signoff run --release`` (``sedge_iqm_1_2``)
+     - +8.5
+     - 0
+     - +5.9
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 9,027 of cells, the sign-off's count (databases equal to the development run)
+     - ``release_1_2.rst``

@@ -23,7 +23,7 @@ generator (yellow).
 |---|---|---|---|
 | 1.0 | 93fb902 | the block as first handed off | the release run, `make signoff` from a clean clone (`runs/release.rst`) |
 | 1.1 | e115aaa | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the release run, `make signoff` from a clean clone (`runs/release_1_1.rst`); the ECO's development run in `runs/eco.rst` |
-| 1.2 | not yet named | keeps the request word of a configuration read merged with a charge of the QUEUE_SELECT queue, which 1.0 and 1.1 lose (L1), as an engineering change on 1.1's final database | the development run in `runs/eco_1_2.rst`; its release run, one `make signoff` at one commit, is not made yet |
+| 1.2 | 16ca45e | keeps the request word of a configuration read merged with a charge of the QUEUE_SELECT queue, which 1.0 and 1.1 lose (L1), as an engineering change on 1.1's final database | the release run, `make signoff` from a clean clone (`runs/release_1_2.rst`); the ECO's development run in `runs/eco_1_2.rst` |
 
 No tag names a release; each is named by the commit of its release run.
 Against 1.1's first release run at 7af5e1c (Status), commit e115aaa adds
@@ -39,7 +39,10 @@ applies to a copy under `build/eco/src`. Release 1.2's patches are in
 e115aaa the ECO scripts take parameters for 1.2 (base database, patches,
 cell prefix), match registers that synthesis renamed, and retry unproven
 compares with `iprove`, and release 1.1's change stage gives the same
-output with them, byte for byte.
+output with them, byte for byte. Since 1.2's release commit 16ca45e, a
+second review of 1.2's request move (02a9db8) and a unit test of its request
+generator (c334466) were added, with documents. No file that builds a
+release's database changed.
 
 Release 1.0's release run is `make signoff` from a clean clone at commit
 f72bbb5 with an empty build folder, 8 threads, into `build/flow`; the clone
@@ -127,12 +130,13 @@ release run's. Limits are those of release 1.0.
 
 ## Targets and results, release 1.2
 
-Run: the development run of 1.2 at commit 960e864 (`runs/eco_1_2.rst`), its
-stages of `eco/1_2/eco.mk` on 1.1's final database at 8 threads, then
-`signoff run signoff/sedge_iqm_1_2.toml --record` (which wrote 1.2's row of
-`runs/signoff.csv`), `signoff run ... --release` and `make
-signoff-1.2-checks` on its final database. The release run of 1.2 is not
-made yet. Limits are those of release 1.0.
+Run: the release run of 1.2, one `make signoff` in a clean clone at commit
+16ca45e with an empty build folder and 8 threads, ending with exit status 0
+in 6 h 21 min, which rebuilt releases 1.0 and 1.1 and their sign-off on the
+way (`runs/release_1_2.rst`). Its databases of 1.2 are equal byte for byte
+to those of the ECO's development run at 960e864 (`runs/eco_1_2.rst`, whose
+`signoff run --record` wrote 1.2's row of `runs/signoff.csv`), and every
+figure below is the release run's. Limits are those of release 1.0.
 
 | Target | Result |
 |---|---|
@@ -141,14 +145,14 @@ made yet. Limits are those of release 1.0.
 | hold, func and shift, SS / TT / FF | +28.1 / +16.7 / +5.9 ps |
 | [frozen] against 1.1's final database | ports, pins, pin order, outline, placement and clock tree kept; 253 cells added (253 gates, no register, no buffer), 73 removed, 0 resized, 0 moved, 604 nets routed again, within the goals of `signoff/sedge_iqm_1_2.toml` (279, 279, 26, 0, 837) |
 | LEF and pin order | equal to 1.1's byte for byte (`make eco12-views`) |
-| DRC | passed; 234,801 markers in stock classes not judged; 250 of 1,247 windows; 0 router violations |
+| DRC | passed; 234,801 markers in 18 stock classes not judged; 250 of 1,247 windows; 0 router violations |
 | LVS | passed, 0 opens of 66,776 nets, 0 shorts |
 | static IR drop | 1.61% VDD (11.3 mV), 2.69% VSS (18.8 mV) |
 | clock-pin slew at TT | 51.7 ps, 0 of 8,723 pins over |
 | slew, capacitance | 0 pins over; worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF |
 | equivalence | the final netlist equals the patched synthesis (`equiv`) and the patched RTL (`rtl`: 8,898 of 8,899 registers proved, one on random runs) |
-| bench, coverage, mutants on the patched copy | 19 of 19; 99.80% lines, 98.96% branches; 30 of 30 and 20 of 20 mutants |
-| request words decided and sent | every run of the bench with the probe (`make eco12-bench-probes`): all sent, once, in order; 1.2's bench on 1.1's RTL fails in all nine groups of merged-read cases (`make eco12-bench-bad`) |
+| bench, coverage, mutants on the patched copy | 19 of 19; 99.80% lines, 98.96% branches; 30 of 30 and 20 of 20 mutants; the request generator's unit test, added after the release commit, kills the two steer mutants that the bench cannot see (`make eco12-unit-bad`) |
+| request words decided and sent | every run of the bench with the probe (`make eco12-bench-probes`, development run): all sent, once, in order; 1.2's bench on 1.1's RTL fails in all nine groups of merged-read cases (`make eco12-bench-bad`, release run) |
 | throughput, one bank, latency | 95.14%, 63.80%, 8 cycles |
 | gate-level bench on the final netlist | 24 of 24 items (`signoff run`, gatesim) |
 | skew and insertion delay (own check) | core_clk 43.9 / 340.4 ps at SS, 31.3 / 231.8 ps at FF; lane clocks at most 26.6 / 99.0 ps |
@@ -158,7 +162,7 @@ made yet. Limits are those of release 1.0.
 | scan chains (own check) | 20 chains as in 1.1 (no new flop): 123 flops on each lane chain, 513 to 531 on the core chains; flush passes, 595 shifts |
 | power at TT | 178.7 mW |
 | cell area | 9,027 um2 (1.1: 9,011) |
-| sign-off | `SIGNOFF PASS sedge_iqm_1_2: 30 passed; not applicable: antenna, levels, faults, record` with `--record`, then `SIGNOFF PASS sedge_iqm_1_2: 31 passed; not applicable: antenna, levels, faults` with `--release` |
+| sign-off | `SIGNOFF PASS sedge_iqm_1_2: 31 passed; not applicable: antenna, levels, faults` with `--release` in `make signoff`, the record unchanged |
 
 ## Documents
 
@@ -212,24 +216,22 @@ The target fails if any of them fails. A detailed route peaks near 34 GB,
 and two sign-off runs together went past the machine's 47 GB in 1.2's
 development run (the kernel killed a routing check of one of them), so routes
 and sign-off runs go one at a time, with only steps of about 3 GB beside
-them. The order, with the times of the release run of 1.1 and of 1.2's
-development run at 8 threads:
+them. The order, with the times and the machine's peak used memory of
+1.2's release run at 8 threads (`runs/release_1_2.rst`):
 
-| Step | Beside it | Time |
-|---|---|---|
-| 1.0 to its views | | 3 h 11 min |
-| 1.0's sign-off run | 1.1's change, 1.2's synthesis and compare | 24 min |
-| 1.1's route, repair, final and GDS | 1.0's own checks | 55 min |
-| 1.1's views | 1.2's change | 11 min |
-| 1.2's route | 1.1's own checks | 46 min |
-| 1.1's sign-off run | 1.2's repair, final, GDS and views | 28 min |
-| 1.2's sign-off run | 1.2's own checks and its bench on 1.1's RTL | 29 min (the checks 18 min) |
+| Step | Beside it | Time | Peak |
+|---|---|---|---|
+| 1.0 to its views | | 3 h 10 min | 35.6 GB (the ECO stage) |
+| 1.0's sign-off run | 1.1's change, 1.2's synthesis and compare | 27 min | 27.4 GB |
+| 1.1's route, repair, final and GDS | 1.0's own checks | 60 min | 34.1 GB |
+| 1.1's views | 1.2's change | 6 min | 5.7 GB |
+| 1.2's route | 1.1's own checks | 43 min | 35.5 GB |
+| 1.1's sign-off run | 1.2's repair, final, GDS and views | 26 min | 25.1 GB |
+| 1.2's sign-off run | 1.2's own checks and its bench on 1.1's RTL | 29 min | 26.3 GB |
 
-That is about 6 h 25 min in all, an estimate from these runs; the release
-run of 1.2 has not been made yet. The machine's used memory peaked at
-33.4 GB in 1.2's change route, at 29.2 GB in its sign-off run with its own
-checks beside it, and at 47.6 GB with two sign-off runs together, when the
-kernel killed a check.
+That is 6 h 21 min in all, with exit status 0. Two sign-off runs together reached 47.6 GB in
+1.2's development run, when the kernel killed a check, so they never run
+together.
 `make model` runs the Murphi models (about five minutes).
 
 Release 1.1's stages, in `eco/eco.mk`, can also run alone on a built release
@@ -308,20 +310,23 @@ ordered the route after that sign-off, and the run at e115aaa ran that
 order. CI on the landing of e115aaa, with the function runs at lower
 priority, passed in 962 s.
 
-Release 1.2 (the request lane rule, development run at commit 960e864,
-`runs/eco_1_2.rst`): `signoff run signoff/sedge_iqm_1_2.toml --release` on
-the development run's final database gives `SIGNOFF PASS sedge_iqm_1_2: 31
-passed; not applicable: antenna, levels, faults`, after `--record` wrote
-1.2's figures. Every own check passes on that database, every bad input
-fails as it must, and 1.2's bench fails on 1.1's RTL in every group of
-merged-read cases. `make model` runs 1.2's pipeline model clean (819,791
-states, 183 s) and finds L1 in the release 1.1 variant.
+Release 1.2 (the request lane rule, commit 16ca45e): the release run, one
+`make signoff` in a clean clone at 16ca45e with an empty build folder, ended
+with exit status 0 in 6 h 21 min. It gave `SIGNOFF PASS sedge_iqm: 30
+passed` for 1.0 and `SIGNOFF PASS sedge_iqm_eco: 31 passed` for 1.1, both
+at the release bars with their records unchanged and databases equal to
+1.1's release run, and `SIGNOFF PASS sedge_iqm_1_2: 31 passed; not
+applicable: antenna, levels, faults` for 1.2, whose databases equal its
+development run's and whose LEF and pin order equal 1.1's. Every own check
+passed on all three final databases, every bad input failed as it must,
+and 1.2's bench failed on 1.1's RTL in every group of merged-read cases
+(`runs/release_1_2.rst`). `make model` runs 1.2's pipeline model clean
+(819,791 states, 183 s, at 960e864) and finds L1 in the release 1.1
+variant. A second review of 1.2's request move, made after the release
+commit, found no failing case of the rule (Sedge-IQM design review,
+"Request lane rule at the sizing stage (release 1.2)").
 
-Open for release 1.2: its release run, one `make signoff` at one commit
-from a clean checkout, which builds all three releases and runs their
-sign-off at the release bars, has not been made, so 1.2 has no release
-commit yet and the order of `make signoff` for three releases has not run
-whole. No sign-off check of 1.0 or 1.1 is open; the known limits follow.
+No sign-off check of any release is open; the known limits follow.
 
 Known limits, not failures of any check:
 
