@@ -198,9 +198,8 @@ probes (`make eco12-bench-probes`), 1.2's bench on 1.1's RTL, which must
 fail (`make eco12-bench-bad`), and the unit test of the request generator
 with its bad copies (`make eco12-unit`, `make eco12-unit-bad`), all from
 `make eco12-function`. On this
-machine `.ci/run` in a clean clone with an empty HOME passed in 943 s at
-960e864 (beside a flow stage of the development build) and in 1,067 s at
-786d8b1.
+machine `.ci/run` in a clean clone with an empty HOME passed in 1,067 s at
+786d8b1, and CI passed in 1,112 s on the landing of 16ca45e.
 
 `make signoff` rebuilds everything from a clean checkout. Release 1.0 comes
 first (synthesis, floorplan, power grid, scan, placement, clock tree, repair,
@@ -369,6 +368,9 @@ Known limits, not failures of any check:
   scripts and rules (locking cells around detailed placement, the split-pin
   wire removal, the picture's display settings, the repair, final and GDS
   rules of `flow/flow.mk`), because the release's scripts stay as released.
+  The unit test's top (`eco/1_2/unit/request_gen_unit.sv`) repeats the
+  request generator's port list, since the test drives the generator
+  through it.
 
 - Setup at SS has 7.6 ps of slack, on a path from `u_dequeue.deq_room`
   into state bank 1's address that rests on the SRAMs' typical-only model.
