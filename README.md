@@ -199,7 +199,9 @@ fail (`make eco12-bench-bad`), and the unit test of the request generator
 with its bad copies (`make eco12-unit`, `make eco12-unit-bad`), all from
 `make eco12-function`. On this
 machine `.ci/run` in a clean clone with an empty HOME passed in 1,067 s at
-786d8b1, and CI passed in 1,112 s on the landing of 16ca45e.
+786d8b1, CI passed in 1,112 s on the landing of 16ca45e, and
+`.ci/run` passed locally in 1,042 s at bf00587, with the request generator's
+unit test.
 
 `make signoff` rebuilds everything from a clean checkout. Release 1.0 comes
 first (synthesis, floorplan, power grid, scan, placement, clock tree, repair,
