@@ -13,7 +13,8 @@ an 850 MHz core clock.
 The picture is release 1.0's final layout, from its release run. Release
 1.1's final layout is `runs/layout_1_1.png`, and `runs/eco_cells.png` shows
 its new cells (green) among the configuration registers (yellow) and the
-state pipeline (blue). Release 1.2's final layout is `runs/layout_1_2.png`,
+state pipeline (blue). Release 1.2's final layout is `runs/layout_1_2.png`
+(its release run's picture equals the development run's byte for byte),
 and `runs/eco12_cells.png` shows its new cells (green) in the request
 generator (yellow).
 
@@ -222,7 +223,7 @@ them. The order, with the times and the machine's peak used memory of
 
 | Step | Beside it | Time | Peak |
 |---|---|---|---|
-| 1.0 to its views | | 3 h 10 min | 35.6 GB (the ECO stage) |
+| 1.0 to its views | | 3 h 10 min | 35.6 GB in the ECO stage; 39.1 GB in the detailed route with another clone's function run beside it |
 | 1.0's sign-off run | 1.1's change, 1.2's synthesis and compare | 27 min | 27.4 GB |
 | 1.1's route, repair, final and GDS | 1.0's own checks | 60 min | 34.1 GB |
 | 1.1's views | 1.2's change | 6 min | 5.7 GB |
@@ -230,9 +231,9 @@ them. The order, with the times and the machine's peak used memory of
 | 1.1's sign-off run | 1.2's repair, final, GDS and views | 26 min | 25.1 GB |
 | 1.2's sign-off run | 1.2's own checks and its bench on 1.1's RTL | 29 min | 26.3 GB |
 
-That is 6 h 21 min in all, with exit status 0. Two sign-off runs together reached 47.6 GB in
-1.2's development run, when the kernel killed a check, so they never run
-together.
+That is 6 h 21 min in all, with exit status 0. Two sign-off runs together
+reached 47.6 GB in 1.2's development run, when the kernel killed a check, so
+they never run together.
 `make model` runs the Murphi models (about five minutes).
 
 Release 1.1's stages, in `eco/eco.mk`, can also run alone on a built release
