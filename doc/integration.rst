@@ -782,11 +782,11 @@ no change. It sees the request one to two scan passes earlier, and no longer
 sees the retry.
 
 In the release run of release 1.2, at commit 16ca45e, the change added 253
-gates and no flop, removed 73 released gates, resized and moved none, and routed 604 nets again. Setup at SS is +8.5 ps and hold
-at FF +5.9 ps, and ``signoff run signoff/sedge_iqm_1_2.toml --release``
-gives SIGNOFF PASS with 31 checks passed and antenna, levels and faults not
-applicable. The scan chains, the abstract LEF and the pin order are release
-1.1's.
+gates and no flop, removed 73 released gates, resized and moved none, and
+routed 604 nets again. Setup at SS is +8.5 ps and hold at FF +5.9 ps, and
+``signoff run signoff/sedge_iqm_1_2.toml --release`` gives SIGNOFF PASS with
+31 checks passed and antenna, levels and faults not applicable. The scan
+chains, the abstract LEF and the pin order are release 1.1's.
 
 Errata by release
 -----------------
