@@ -450,10 +450,16 @@ foreach {name count} $::env(CLOCK_BANK_DELAYS) {
 # flop's slacks.
 foreach register $::env(CLOCK_EARLY_FLOPS) {
   # A register may be named without the flop kind that synthesis appends
-  # ($_SDFF_PN0_ and the like), which a make variable cannot carry.
+  # ($_SDFF_PN0_ and the like), which a make variable cannot carry. The name
+  # is matched as a prefix, since a bus bit's brackets would be a glob class.
   set inst [$block findInst $register]
   if {$inst eq "NULL"} {
-    set found [lsearch -all -inline -glob [lmap candidate [$block getInsts] {$candidate getName}] "$register\$*"]
+    set found {}
+    foreach candidate [$block getInsts] {
+      if {[string first "$register\$" [$candidate getName]] == 0} {
+        lappend found [$candidate getName]
+      }
+    }
     if {[llength $found] != 1} {
       error "cts: [llength $found] flip-flops named $register for useful skew"
     }

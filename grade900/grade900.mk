@@ -1,6 +1,6 @@
 # The 900 MHz speed grade: release 1.2's function implemented afresh from
 # synthesis with core_clk at 1,111 ps, on release 1.0's flow scripts and
-# release 1.2's patched sources
+# release 1.2's patched sources with the grade's own patch on top
 
 G900_OUT := build/grade900
 G900_FLOW := $(G900_OUT)/flow
@@ -68,25 +68,65 @@ $(G900_EVIDENCE)/placed_%.txt: $(G900_SDC) grade900/timing.tcl
 # long-wire buffers, up to 80 ps later than its other leaves.
 G900_SETTINGS = CLOCK_BANK_DELAYS="clock_banks0 1 clock_banks1 1 clock_banks2 2 clock_banks3 2 clock_banks4 1 clock_banks5 1 clock_banks6 1 clock_banks7 1" \
 	CLOCK_EARLY_FLOPS=u_dequeue.deq_room CLOCK_BAND_TAP_X=240
-G900_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO12_OUT)/design.json"))["files"]))')
+G900_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G900_OUT)/design.json"))["files"]))')
 G900_RULES = $(MAKE) --no-print-directory FLOW_OUT=$(G900_FLOW) FLOW_SDC_func=$(G900_SDC) \
 	FLOW_SDC=$(CURDIR)/$(G900_SDC) FLOW_VERILOG_FILES="$(addprefix $(CURDIR)/,$(G900_RTL))" $(G900_SETTINGS)
 G900_STAGES := synth floorplan pdn scan gpl place cts repair grt route eco final gds views
 
 .PHONY: grade900-src $(addprefix grade900-,$(G900_STAGES))
 
-# Release 1.2's patched sources, and a design description that clocks the
-# bench at the grade's period (signoff adds +period_ns from it)
+# Release 1.2's patched sources with the grade's patch, in which every hunk
+# must apply exactly, and a design description that clocks the bench at the
+# grade's period (signoff adds +period_ns from it). The copy's own scripts
+# read its design.json, sign-off the one whose paths lead into the copy.
+G900_SRC := $(G900_OUT)/src
+G900_PATCH := grade900/rtl.patch
+
 grade900-src:
 	$(MAKE) --no-print-directory eco12-src
 	$(MAKE) --no-print-directory $(G900_OUT)/design.json
 
-$(G900_OUT)/design.json: $(ECO12_OUT)/design.json grade900/design_json.py
-	mkdir -p $(G900_OUT)
-	python3 grade900/design_json.py --source $< --period-ns 1.111 --sdc $(G900_SDC) --out $@
+$(G900_OUT)/design.json: $(ECO12_OUT)/design.json $(G900_PATCH) grade900/design_json.py
+	rm -rf $(G900_SRC)
+	mkdir -p $(G900_SRC)
+	cp -r $(ECO12_OUT)/src/rtl $(ECO12_OUT)/src/tb $(ECO12_OUT)/src/model $(ECO12_OUT)/src/design.json $(G900_SRC)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(G900_SRC) < $(G900_PATCH)
+	sed -e 's#"\(rtl\|tb\|model\)/#"$(G900_SRC)/\1/#' $(G900_SRC)/design.json > $(G900_OUT)/design_src.json
+	! grep -q '"\(rtl\|tb\|model\)/' $(G900_OUT)/design_src.json
+	python3 grade900/design_json.py --source $(G900_OUT)/design_src.json --period-ns 1.111 --sdc $(G900_SDC) --out $@
 
 $(addprefix grade900-,$(G900_STAGES)): grade900-%: grade900-src grade900-sdc
 	$(G900_RULES) $*
+
+# The grade's patch against release 1.2's ready FIFO: cycle equivalence at
+# the module's ports by induction over every matched signal, and the same
+# compare on a copy whose head select loads a cycle late, which must fail
+.PHONY: grade900-compare grade900-compare-bad grade900-reset-x grade900-function
+
+grade900-compare: grade900-src
+	python3 grade900/compare_fifo.py --gold $(ECO12_OUT)/src/rtl/iqm_ready_fifo.sv \
+		--gate $(G900_SRC)/rtl/iqm_ready_fifo.sv --out $(G900_OUT)/compare
+
+grade900-compare-bad: grade900-src
+	mkdir -p $(G900_OUT)/bad
+	sed 's/head_held <= output_count_next != 2.d0;/head_held <= output_count != 2'"'"'d0;/' \
+		$(G900_SRC)/rtl/iqm_ready_fifo.sv > $(G900_OUT)/bad/iqm_ready_fifo.sv
+	test `diff $(G900_SRC)/rtl/iqm_ready_fifo.sv $(G900_OUT)/bad/iqm_ready_fifo.sv | grep -c '^>'` -eq 1
+	! python3 grade900/compare_fifo.py --gold $(ECO12_OUT)/src/rtl/iqm_ready_fifo.sv \
+		--gate $(G900_OUT)/bad/iqm_ready_fifo.sv --out $(G900_OUT)/bad/compare > $(G900_OUT)/bad/compare.log 2>&1
+	grep -q '^FAIL compare_fifo: .*Unproven .*head_queue' $(G900_OUT)/bad/compare.log
+	@echo "grade900-compare-bad: the late head select fails the compare"
+
+# Four-state reset of the grade's sources under Icarus
+grade900-reset-x: grade900-src
+	sh $(G900_SRC)/tb/run_reset_x.sh
+
+# The grade's function checks: the compare, and the locked bench with its
+# coverage and mutants on the grade's sources
+grade900-function: grade900-src
+	$(MAKE) --no-print-directory -k grade900-compare grade900-compare-bad
+	$(FUNCTION_NICE) signoff run signoff/sedge_iqm_900.toml --only lock,design,bench,coverage,mutants \
+		-j $(SIGNOFF_THREADS) --out build/signoff/grade900_function
 
 # Pins against release 1.2's. The reference is committed, since 1.2's own
 # abstract exists only at the end of make signoff's three-release chain.
@@ -152,5 +192,5 @@ signoff-900-checks: grade900-views
 	$(MAKE) grade900-checks-bad || status=1; \
 	$(G900_RULES) -k views-sdc-bad views-lef-bad || status=1; \
 	$(MAKE) -k grade900-sdc-bad grade900-pins grade900-pins-bad grade900-settle || status=1; \
-	$(MAKE) eco12-reset-x || status=1; \
+	$(MAKE) -k grade900-compare grade900-compare-bad grade900-reset-x || status=1; \
 	exit $$status
