@@ -44,12 +44,15 @@ early: $(FLOW_OUT)/5_gpl.odb
 ci: refmodel bench-mutants bench-cache bench-cache-bad reset-x gpl flow-check flow-check-bad early grade900-sdc grade900-sdc-bad \
 	eco-refmodel eco-bench-mutants eco12-function
 
-# Release 1.2's copy is made once, before the checks that read it, since each
-# of them runs on a make of its own
+# Release 1.2's copy and the grade's copy over it are made once, before the
+# checks that read them, since each of them runs on a make of its own. The
+# grade adds its compare, the compare's bad input and the locked bench on its
+# sources. Its coverage and mutants run in make signoff-900.
 eco12-function:
 	$(MAKE) eco12-src
+	$(MAKE) grade900-src
 	$(MAKE) -k -j 4 FUNCTION_NICE="$(FUNCTION_NICE)" eco12-refmodel eco12-bench-mutants eco12-bench-probes eco12-bench-bad \
-		eco12-unit eco12-unit-bad
+		eco12-unit eco12-unit-bad grade900-compare grade900-compare-bad grade900-bench
 
 # The function runs yield the cores to the flow, which is CI's longest chain
 ci: FUNCTION_NICE := nice -n 10

@@ -5,16 +5,18 @@ The grade's patch registers the head's valid flag and its source select.
 This compare shows that the two modules give the same outputs at every
 cycle from the first reset cycle on, with Yosys:
 
-- The macro is cut out of both copies: its inputs become outputs that are
-  compared, and its read data an input that both share. Equal macro inputs
-  at every cycle give equal read data, so the cut loses nothing.
+- The macro is cut out of both copies. Its inputs become outputs that are
+  compared as the macro sees them (the address while it is enabled, the
+  write data while it writes), and its read data an input that both share.
+  Equal macro inputs give equal read data, so the cut loses nothing.
 - equiv_make matches every signal of the same name in the two copies,
-  registers included; equiv_simple and equiv_induct then prove each match
-  on the assumption that all of them held in the cycles before. Every match
+  registers included, and equiv_simple and equiv_induct prove each match on
+  the assumption that all of them held in the cycles before. Every match
   must be proven.
-- A bounded run of both copies from one reset cycle, with every register
-  undefined before it, shows the outputs equal from the cycle after the
-  reset on, for BMC_CYCLES cycles, which is the induction's base.
+- Two bounded runs of both copies from one reset cycle, each copy starting
+  from power-up values of its own, give the induction's base. The outputs
+  must be equal from the cycle after the reset edge on, and every register
+  that the two copies share from the cycle after that, for BMC_CYCLES cycles.
 
 It prints PASS or FAIL, and exits non-zero on FAIL or on any Yosys error.
 """
@@ -26,6 +28,7 @@ import subprocess
 import sys
 
 BMC_CYCLES = 12
+TIMEOUT_SECONDS = 900
 
 # The macro's ports as the ready FIFO connects them, and the ports that the
 # cut gives the module in their place
@@ -56,13 +59,15 @@ def cut(source, name):
     expected = {"clk"} | {port for port, _ in CUT_PORTS}
     if set(connections) != expected:
         fail(f"{source}: u_ram connects {sorted(connections)}, expected {sorted(expected)}")
-    lines = []
-    for port, declaration in CUT_PORTS:
-        signal = declaration.split()[-1]
-        if port == "read_data":
-            lines.append(f"  assign {connections[port]} = {signal};")
-        else:
-            lines.append(f"  assign {signal} = {connections[port]};")
+    enable = f"({connections['enable']})"
+    write = f"{enable} && ({connections['write']})"
+    lines = [
+        f"  assign ram_enable = {enable};",
+        f"  assign ram_write = {write};",
+        f"  assign ram_address = {enable} ? ({connections['address']}) : 8'd0;",
+        f"  assign ram_write_data = {write} ? ({connections['write_data']}) : 32'd0;",
+        f"  assign {connections['read_data']} = ram_read_data_in;",
+    ]
     text = re.sub(r"^  iqm_sram_256x32 u_ram \(.*?\n  \);\n", "\n".join(lines) + "\n", text,
                   count=1, flags=re.M | re.S)
     ports = "".join(f"  {declaration},\n" for _, declaration in CUT_PORTS)
@@ -100,11 +105,20 @@ equiv_status -assert
 design -load cut
 miter -equiv -flatten -make_assert gold gate miter
 hierarchy -top miter
-sat -verify -seq {BMC_CYCLES} -set-at 1 in_core_reset_n 0 -set-init-undef -set-def-inputs -prove-asserts -prove-skip 1
+sat -verify -seq {BMC_CYCLES} -set-at 1 in_core_reset_n 0 -set-def-inputs -prove-asserts -prove-skip 1
+design -load cut
+expose -dff gold gate
+delete -port gate/w:head_ready gate/w:head_held
+miter -equiv -flatten -make_assert gold gate registers
+hierarchy -top registers
+sat -verify -seq {BMC_CYCLES} -set-at 1 in_core_reset_n 0 -set-def-inputs -prove-asserts -prove-skip 2
 """)
     log = os.path.join(args.out, "yosys.log")
-    result = subprocess.run(["yosys", "-q", "-l", log, "-s", script],
-                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], timeout=TIMEOUT_SECONDS,
+                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    except subprocess.TimeoutExpired:
+        fail(f"yosys did not finish within {TIMEOUT_SECONDS} s (log {log})")
     with open(log) as stream:
         text = stream.read()
     status = re.findall(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", text)
@@ -115,10 +129,11 @@ sat -verify -seq {BMC_CYCLES} -set-at 1 in_core_reset_n 0 -set-init-undef -set-d
     cells, proven, unproven = (int(value) for value in status[-1])
     if cells == 0 or unproven != 0 or proven != cells:
         fail(f"{proven} of {cells} matched signals proven (log {log})")
-    if "SAT proof finished - no model found: SUCCESS!" not in text:
-        fail(f"the bounded run from reset did not finish with success (log {log})")
-    print(f"PASS compare_fifo: {proven} of {cells} matched signals proven by induction, "
-          f"outputs equal for {BMC_CYCLES - 1} cycles after a reset cycle")
+    if text.count("SAT proof finished - no model found: SUCCESS!") != 2:
+        fail(f"the bounded runs from reset did not both finish with success (log {log})")
+    print(f"PASS compare_fifo: {proven} of {cells} matched signals proven by induction; from any "
+          f"power-up values, outputs equal for {BMC_CYCLES - 1} cycles after a reset cycle and "
+          f"shared registers for {BMC_CYCLES - 2}")
 
 
 if __name__ == "__main__":

@@ -101,7 +101,7 @@ $(addprefix grade900-,$(G900_STAGES)): grade900-%: grade900-src grade900-sdc
 # The grade's patch against release 1.2's ready FIFO: cycle equivalence at
 # the module's ports by induction over every matched signal, and the same
 # compare on a copy whose head select loads a cycle late, which must fail
-.PHONY: grade900-compare grade900-compare-bad grade900-reset-x grade900-function
+.PHONY: grade900-compare grade900-compare-bad grade900-reset-x grade900-function grade900-bench
 
 grade900-compare: grade900-src
 	python3 grade900/compare_fifo.py --gold $(ECO12_OUT)/src/rtl/iqm_ready_fifo.sv \
@@ -127,6 +127,10 @@ grade900-function: grade900-src
 	$(MAKE) --no-print-directory -k grade900-compare grade900-compare-bad
 	$(FUNCTION_NICE) signoff run signoff/sedge_iqm_900.toml --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_THREADS) --out build/signoff/grade900_function
+
+grade900-bench: grade900-src
+	$(FUNCTION_NICE) signoff run signoff/sedge_iqm_900.toml --only lock,design,bench \
+		-j $(SIGNOFF_THREADS) --out build/signoff/grade900_bench
 
 # Pins against release 1.2's. The reference is committed, since 1.2's own
 # abstract exists only at the end of make signoff's three-release chain.
