@@ -637,3 +637,207 @@ of SLVT cells, the read-path slacks out of the banks and the 9.4% SLVT share
 that the section quotes were not checked, tau and T0 stay the section's
 assumptions, and the interface document and the integration notes were read
 only for their clock rows.
+
+900 MHz grade: registered ready-FIFO head
+------------------------------------------
+
+This review covers the grade's patch to ``iqm_ready_fifo``, which loads
+``head_valid`` (as ``head_ready``) and the head's source select
+(``head_held``) from the next values of the counts. We read the patch, both
+copies of the module, ``iqm_state_pipe`` and ``sedge_iqm`` of the grade's copy,
+the compare script and its make targets. We ran the compare on the two copies
+and on five altered copies, two bounded checks with free power-up values
+written for this review, the four-state reset check on the grade's copy and on
+one altered copy, and ``signoff run --only lock,design,bench,coverage,mutants``
+on the grade's sources. Three read-only OpenROAD sessions on the grade's
+second run (routed database, SS parasitics, the grade's constraints), also
+written for this review and not kept, timed the paths around the ready FIFO.
+No flow stage was run for the review, and it read no database built from
+the patched sources. The fixes taken since are given in the third column,
+and the runs record of the grade gives the patched runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Finding
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1. The patch removes only the paths launched by the counts, and the
+       next paths into the banks also fail. On the second run's database the
+       worst bank input reads -58.0 ps, as the sign-off reports. With every
+       path from the 17 count flops (``word_count``, ``output_count``,
+       ``input_count``, ``arrival_count``, ``read_pending``) to the 424 state
+       and pointer bank inputs cut, seven bank inputs still fail. The worst is
+       state bank 0 ``addr_in[4]`` at -21.8 ps, launched by
+       ``u_config.queue_select[4]`` through the configuration candidate and
+       the arbiter. The push register ``arrival[0]`` reaches the same pin
+       through ``head_queue`` at -9.8 ps, and the patch leaves that path as it
+       is. The sign-off's table keeps only the worst path of each endpoint,
+       so these paths did not show behind the counts.
+     - high
+     - The patch stays, since it takes the counts off the failing paths, but
+       it cannot be expected to close setup at SS by itself. The patched
+       run decides. On its tree, with the state banks unchanged, no launching
+       flip-flop had less than +10 ps from its output, and the state banks'
+       read paths led instead, which the grade's macro order takes up
+       (Sedge-IQM specification, "State banks in the middle channels").
+     - OpenROAD session on the second run's final database, SS, propagated
+       clocks, ``set_false_path`` from the count flops to the bank inputs as a
+       stand-in for the patch. Without the cut the worst slack is -57.99 ps,
+       equal to the sign-off's figure. With it the worst is -21.8 ps (7
+       inputs fail). From ``arrival[0]`` the worst is -9.8 ps, and from
+       ``output_queue`` it is +4.4 ps.
+   * - H2. The bounded run treats unknown power-up values as equal. It sets
+       every register undefined (``-set-init-undef``), and the miter then
+       takes two unknown bits as a match. With free power-up values in each
+       copy, the same miter fails in the first cycle after the reset cycle on
+       ``ram_write_data``, because the input stage it reads has no reset. The
+       macro is idle in that cycle (``ram_enable`` is 0 in both copies), so
+       no function is lost.
+     - medium
+     - Run the bounded check with free initial values, and compare the
+       macro's address only when it is enabled and its write data only when
+       it writes, which is all that the macro sees. Done in the compare at
+       commit cb4b3ff.
+     - The compare's own miter with free initial values fails at cycle 2 on
+       ``ram_write_data`` alone. With the macro inputs qualified it passes
+       cycles 2 to 12. The same qualified check fails on the copy whose head
+       registers have lost their reset.
+   * - H3. The induction's base is not shown. ``equiv_simple`` proves all 468
+       matched signals on the assumption that every matched signal agreed in
+       the cycle before, including ``output_queue``, ``input_queue`` and
+       ``arrival``, which have no reset. The bounded run compares ports only,
+       so nothing showed that these registers agree after a reset from any
+       power-up state.
+     - medium
+     - Add a bounded check that brings every matched register out as a port,
+       with ``head_held`` against ``output_count != 0``, and requires them
+       equal from the second cycle after the reset cycle. All of them then
+       agree from cycle 3 on, the induction carries every later cycle, and
+       the bounded run covers cycles 2 and 3. With H2 this completes the
+       proof from the first reset edge on. Done in the compare at commit
+       cb4b3ff, whose second bounded run brings out every register that the
+       copies share (``head_held`` is covered by the outputs).
+     - Bounded check with free initial values, one reset cycle and free
+       inputs after it. Every matched register and ``head_held`` agree in
+       cycles 3 to 12 (pass). The same check from cycle 2 fails, because the
+       input stage still holds power-up values there.
+   * - H4. The claim says "from the first reset cycle on". In the reset cycle
+       itself, before its first edge, the release's ``head_valid`` follows the
+       power-up counts and the grade's follows its own power-up flop, so the
+       two can differ. The compare skips that cycle (``-prove-skip 1``).
+       Nothing can be taken from the block then, because the reset lasts at
+       least 10 ns and the arbiter waits for ``init_done``.
+     - low
+     - Say "from the first cycle after the first reset edge" in the patch's
+       comment and in the compare's description. The specification says so.
+     - The compare's ``sat`` call, read. The specification's minimum reset
+       length, read.
+   * - H5. The patch's comment cites the specification's "900 MHz grade"
+       section for the registered head. That section still says that the
+       grade's RTL is release 1.2's and does not mention the patch.
+     - low
+     - Add a sentence on the registered head and the compare to the section,
+       or cite the section that will hold it. The section now has its own
+       part, "Head registers in the ready FIFO".
+     - Reading of the specification.
+   * - H6. The macro cut is sound from the first cycle after reset. The read
+       data is a free input that both copies share, which covers every value
+       that a real macro could return, and the macro's inputs are compared in
+       every later cycle. In the reset cycle the inputs are not compared, and
+       either copy may write a word on its power-up enable. Such a word is
+       never read, because a read needs a nonzero ``word_count`` and both
+       pointers are reset to 0. The compare relies on that pointer discipline
+       but does not prove it.
+     - low
+     - None, since the release's copy has the same reset-cycle write and the
+       pointers are unchanged by the patch.
+     - The compare (pass) and the qualified bounded check of H2 (pass),
+       read together with the module's pointer logic.
+   * - H7. ``head_ready`` is a new endpoint on the late push path. The pushes
+       leave the credit update at about 850 to 895 ps with ideal clocks.
+       Their existing endpoints in the FIFO keep +38.6 ps (``room``) and
+       +40.1 ps (``arrival_count[0]``) at SS. The new term puts one OR of the
+       two pushes and one AND-OR ahead of the reset gate, fewer levels than
+       the path into ``room``, so we expect the same band, but no run has
+       timed it. From ``pop`` the count endpoints keep at least +97 ps, and
+       the new zero test of ``word_count_next`` adds about two levels there.
+     - low
+     - None in the RTL now. The push enters the last gate already. The
+       patched run's report must list ``u_ready_fifo.head_ready`` and, if it
+       falls short, the two outcomes can be computed ahead and picked by the
+       push, as ``room`` does.
+     - OpenROAD session on the second run's final database, SS, paths into
+       ``room``, ``arrival_count``, ``output_count`` and ``word_count``.
+       Estimate only, since the patched netlist does not exist yet.
+   * - H8. The four-state reset check does not see the reset of the new
+       flops. With the reset of ``head_ready`` and ``head_held`` removed, it
+       still passes, because both flops reload from the reset counts within
+       the minimum reset length. Only the module-level claim needs their
+       reset.
+     - low
+     - None. The reset stays, and the compare's induction catches its loss,
+       since the reset is a free input in every cycle there.
+     - Four-state check on the grade's copy, ``RESET_X PASS: 4414 cycles
+       judged``. The same on the copy without the reset, also a pass (not
+       caught). The compare on that copy fails with 14 matched signals
+       unproven.
+   * - H9. The compare is stricter than port equivalence. It fails when the
+       ``input_count_next == 3'd0`` term is dropped from ``head_ready``,
+       because its induction also starts from unreachable states. We believe
+       the term only matters when ``output_count`` is 3, which no reset
+       sequence reaches, but that was not proven. A failure of the compare
+       therefore does not by itself show a port difference.
+     - low
+     - None, since the strictness only errs on the safe side.
+     - The compare on that copy fails on ``head_valid``.
+   * - H10. Readers of the head. Only ``iqm_state_pipe`` reads ``head_valid``
+       (the issue arbiter and ``dequeue_ready``) and ``head_queue`` (the
+       dequeue candidate's tag compare and bank select). Neither copy drives
+       these from ``pop`` in the same cycle, so the module-level equivalence
+       holds in the block's feedback loop. The bench reaches no signal inside
+       the FIFO.
+     - low
+     - None.
+     - Search of the grade's RTL and bench copies, and the compare (pass).
+   * - H11. Bench, coverage and mutants on the grade's sources. All pass, and
+       the coverage is unchanged. The mutant draw moved by one mutant. Release
+       1.2's mutant 22 on ``output_kept + moved`` is no longer drawn, and
+       mutant 18 is now ``head_held`` stuck at 1, which the smoke run
+       catches.
+     - low
+     - None.
+     - ``signoff run signoff/sedge_iqm_900.toml --only
+       lock,design,bench,coverage,mutants``. Bench 19 of 19, lines 99.805%
+       (1,023 of 1,025), branches 98.956% (379 of 383), mutants 30 of 30 and
+       20 of 20 caught, one equivalent in each.
+   * - H12. Models. The port behaviour is proven unchanged, and the Murphi and
+       Python model sources of the grade's copy are identical to release
+       1.2's. The state-pipeline model holds the ready FIFO as a plain list
+       and does not model the head's timing.
+     - low
+     - None. Neither model needs a new run for this patch.
+     - Comparison of the two copies' model folders (identical), and the
+       compare of H2 and H3.
+   * - H13. Scan. The two new flops join the core chains, which held 514 and
+       515 flops on the second run, well under 600. After a scan load they
+       can disagree with the counts for one cycle only, because they reload
+       from the counts' next values on every functional edge.
+     - low
+     - None.
+     - The second run's scan chain report, read. The equivalence of the
+       scanned netlist is the sign-off's own check and was not run here.
+   * - H14. The compare has no time-out. A Yosys run that hangs holds up
+       ``make grade900-compare`` and ``signoff-900-checks`` rather than
+       failing them. One run takes about 150 s, almost all of it in the
+       bounded run.
+     - low
+     - Give the Yosys call a time-out that fails the compare. Done at commit
+       cb4b3ff (900 s). With both bounded runs the compare takes about 5
+       minutes.
+     - Reading of ``compare_fifo.py``. The compare on the two copies passes
+       (468 of 468 proven, 11 cycles after a reset cycle). The make target's
+       own bad input, the head select loaded a cycle late, fails with 13
+       matched signals unproven, and its expected message matches.

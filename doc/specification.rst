@@ -1222,12 +1222,14 @@ Reset cases
 -------------
 
 The 900 MHz grade is release 1.2 with ``core_clk`` at 1.111 ns instead of
-1.176 ns. Its function and RTL, outline, pins and pin order, port budgets in
-ps, lane clocks, uncertainty, skew and insertion limits, Gray-bus bounds and
-scan shift at 10 ns are those of release 1.2, and so are its errata
-(Sedge-IQM integration notes, "Errata by release"). It is implemented from
-synthesis on, with constraints that differ from the block's only in the core
-clock's period.
+1.176 ns. Its function, outline, pins and pin order, port budgets in ps,
+lane clocks, uncertainty, skew and insertion limits, Gray-bus bounds and scan
+shift at 10 ns are those of release 1.2, and so are its errata (Sedge-IQM
+integration notes, "Errata by release"). Its RTL is release 1.2's with one
+change inside the ready FIFO (Head registers in the ready FIFO, below), which
+leaves the behaviour at every port the same cycle for cycle. It is
+implemented from synthesis on, with constraints that differ from the block's
+only in the core clock's period.
 
 .. list-table::
    :header-rows: 1
@@ -1252,7 +1254,7 @@ edge, which now leaves the block 641 ps instead of 706 ps, less the 35 ps
 uncertainty.
 
 Every figure that this document gives in core cycles stays as it is, since the
-RTL is that of release 1.2. That holds for the pipeline stages, the 24-cycle
+grade's RTL behaves at its ports as release 1.2's does. That holds for the pipeline stages, the 24-cycle
 deskew hold, the 2,048 cycles of initialization, the latency of 8 to 10
 cycles, the scan slot of one in 64, and every FIFO depth and watermark. What
 changes is how long those cycles take, and the lane rates counted in core
@@ -1557,16 +1559,132 @@ The fixes, at each class's cause:
 - The rest is logic and wire, which the flow repairs against 1,111 ps from
   placement on, with the Vt mix as the main lever: 9.4% SLVT of the 28%
   allowed in release 1.2.
-- Macro placement stays as released, and so does the RTL. A change to the
-  RTL comes only where a run shows that these means cannot close a class.
 
-The runs record of the grade (grade900.rst in the runs folder) gives each
-run's worst paths by class before and after. The grade is not closed yet.
-Its second run reached +14.1 ps after the tree's repair and -18.7 ps after
-global routing, and read -58.0 ps on the routed extraction, with every
-failing endpoint an input of a state or pointer bank launched from the ready
-FIFO, so the issue-to-address paths into the banks are the class that
-decides the grade.
+The grade's second run reached +14.1 ps after the tree's repair and -18.7 ps
+after global routing, and read -58.0 ps on the routed extraction. Every
+failing endpoint was an input of a state or pointer bank launched by the
+ready FIFO's counts, which the next two sections take up.
+
+Head registers in the ready FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the second run's extraction the 147 failing endpoints all started at the
+ready FIFO's counts. The worst path left ``word_count[5]`` at 424 ps, took
+162 ps through the zero tests that give ``head_valid``, crossed the issue
+arbiter and the bank select, and reached state bank 0's address 951 ps after
+the flop's output changed, 170 ps of it on the final address wire.
+
+.. list-table:: Launching flip-flops of the failing class (second run, routed, SS)
+   :header-rows: 1
+
+   * - Flip-flop
+     - Worst slack from its output (ps)
+     - Slack at its own input (ps)
+   * - ``word_count[5]``, ``[4]``, ``[3]``
+     - -58.0, -54.6, -52.7
+     - +129.6, +169.1, +194.1
+   * - ``output_count[1]``, ``[0]``
+     - -49.9, -33.0
+     - +127.9, +148.6
+   * - ``input_count[2]``, ``[1]``, ``[0]``
+     - -16.0, -14.8, -10.4
+     - +137.9, +97.2, +172.6
+   * - ``arrival[0]`` bits, ``arrival_count``
+     - -9.8 to -2.1
+     - +40.1 to +59.0
+
+The physical means did not reach this class. Its cells were SLVT already,
+and the ECO stage's sizing made it worse (-69.0 ps). The same state banks'
+read paths kept only +51.9 to +69.0 ps, so moving their clocks trades one
+side for the other, and for state bank 0 the two sides summed to -3 ps. The
+counts' flip-flops clock among the latest register sinks (341 ps without
+derates) and would need about 60 ps of early clock each, twice what the
+early-clock buffer gave ``deq_room``.
+
+The grade therefore registers the two values that the arbiter reads from
+the counts. Both load from the counts' next values and reset with them, so
+from the cycle after the first reset edge they equal at every cycle what
+the counts give, and the module's ports behave as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Loaded with
+   * - ``head_ready``
+     - ``head_valid``
+     - next ``output_count`` not 0, or the next ``word_count``, the next
+       ``input_count`` and the next ``read_pending`` all 0 with a push this
+       cycle
+   * - ``head_held``
+     - the select of ``head_queue`` (``output_count`` not 0)
+     - next ``output_count`` not 0
+
+The change is the grade's own patch over release 1.2's sources. ``make
+grade900-compare`` proves the cycle equivalence with Yosys. The SRAM is cut
+out of both copies, its inputs compared as the SRAM sees them and its read
+data shared. All 468 signals that the two copies share by name are proven
+equal by induction, on the assumption that all of them were equal in the
+cycle before, and two bounded runs of 12 cycles from one reset cycle, each
+copy from power-up values of its own, give the induction its base (outputs
+equal from the second cycle, shared registers from the third). ``make
+grade900-compare-bad`` loads ``head_held`` from the present count, a cycle
+late, and the compare fails on ``head_queue``. On the grade's sources the
+locked bench passed 19 of 19 runs, with 99.80% of lines and 98.96% of
+branches covered and 30 of 30 mutants caught, 20 of 20 in control logic
+(``signoff run signoff/sedge_iqm_900.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit cdf3cd1). The four-state
+reset check passed (4,414 cycles judged). The state pipeline's Murphi model
+and the reference model see the ready FIFO only at its ports, which behave
+as before, so they were not run again. The grade's placement improved from
+-16.0 ps with 158 failing endpoints to -5.7 ps with 9, all from
+``head_held`` into pointer bank 0.
+
+State bank clocks after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the head registered, the tree's repair on the third run's placement
+left the state banks' read paths as the worst class. They run from the
+banks' read data through the update stage's merge into the cache entries
+and the charge stage's owed counts (``entry_state``, ``deferred_owed``,
+``saturation_owed``). With the state banks clocked one delay buffer late, as
+in the second run, they missed by up to 35.6 ps while the banks' inputs kept
+at most 16 ps, so the state banks now take no delay buffer. On the same
+placement that gave -16.6 ps at the tree's repair.
+
+.. list-table:: State bank pins after the tree's repair (third run, placement estimate, SS)
+   :header-rows: 1
+
+   * - Bank
+     - Read paths (ps)
+     - Address (ps)
+     - Write data (ps)
+   * - state bank 0
+     - -16.6
+     - +19.2
+     - +25.9
+   * - state bank 1
+     - -12.4
+     - +14.8
+     - +27.2
+   * - state bank 2
+     - -9.1
+     - +24.3
+     - +29.6
+   * - state bank 3
+     - +22.5
+     - +33.0
+     - +31.0
+
+Moving the state banks next to the logic did not help. A trial floorplan
+with the pointer banks in channels 0 and 3 and the state banks in channels 1
+and 2 (``MACRO_BANK_ORDER``) gave -27.1 ps after the tree's repair, with the
+reads at -26.7, -23.4, -27.1 and +5.9 ps, so the grade keeps release 1.2's
+macro placement. The read paths hold about 800 ps of logic after the SRAM's
+240 ps clock-to-output, and the same paths on the second run's netlist kept
++29.8 to +40.5 ps at this stage with the bank one buffer later, so the
+netlist that synthesis gives for the merge decides much of this class.
 
 Releases
 --------
@@ -1604,3 +1722,9 @@ extra compares then put 20 entries at 52,850 cells, so the cache went down to
 the 17 entries that a new trial synthesis puts nearest to 50,000 cells. With
 one spare entry 17 entries serve exactly as the 17 that the old mark of 16
 left in use.
+
+The 900 MHz grade carries one more change, over release 1.2's sources and in
+the grade alone. The ready FIFO's head valid flag and head select became
+registers, because on the grade's second route every failing path left the
+FIFO's counts through them (900 MHz grade, "Head registers in the ready
+FIFO"). The releases keep the head as it was.

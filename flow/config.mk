@@ -47,6 +47,9 @@ export FLOORPLAN_DIE_MARGIN = 2.16
 export NORTH_STRIP_HEIGHT = 15
 export SOUTH_STRIP_HEIGHT = 4.32
 export MACRO_HALO = 1.0
+# State and pointer banks from west to east. None: the state banks, then the
+# pointer banks.
+export MACRO_BANK_ORDER =
 export TAP_DISTANCE = 25
 export PIN_ORDER_FILE = $(PROJECT_ROOT)/flow/pin_order.cfg
 

@@ -66,7 +66,11 @@ $(G900_EVIDENCE)/placed_%.txt: $(G900_SDC) grade900/timing.tcl
 # Band flip-flops east of 240 um are clocked from the spines of columns 4 to
 # 7. On the grade's first tree the register tree reached them through 15
 # long-wire buffers, up to 80 ps later than its other leaves.
-G900_SETTINGS = CLOCK_BANK_DELAYS="clock_banks0 1 clock_banks1 1 clock_banks2 2 clock_banks3 2 clock_banks4 1 clock_banks5 1 clock_banks6 1 clock_banks7 1" \
+# The state banks take no delay buffer since the ready FIFO's head is
+# registered: on the third run's tree with one, paths out of state banks 0 to
+# 2 into the charge stage missed by up to 35.6 ps while their inputs kept no
+# more than 16 ps.
+G900_SETTINGS = CLOCK_BANK_DELAYS="clock_banks2 2 clock_banks3 2 clock_banks4 1 clock_banks5 1 clock_banks6 1 clock_banks7 1" \
 	CLOCK_EARLY_FLOPS=u_dequeue.deq_room CLOCK_BAND_TAP_X=240
 G900_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G900_OUT)/design.json"))["files"]))')
 G900_RULES = $(MAKE) --no-print-directory FLOW_OUT=$(G900_FLOW) FLOW_SDC_func=$(G900_SDC) \

@@ -373,3 +373,88 @@ repair sized 231 cells and swapped pins on 222 from its estimate of the
 changed nets, and the 858 nets that it routed again came out longer. So the
 ECO stage cannot take back what these paths miss, and the fix has to come
 before routing. ``flow/eco.tcl`` is not changed.
+
+Third run: the ready FIFO's head registered
+-------------------------------------------
+
+On the second run's extraction every failing endpoint started at the ready
+FIFO's counts (``word_count``, ``output_count``, ``input_count``), whose
+inputs kept +97 to +229 ps. The worst path spent 162 ps in the zero tests
+that give ``head_valid`` before it reached the issue arbiter. The grade's
+own patch (``grade900/rtl.patch``) registers ``head_valid`` and the head's
+select from the counts' next values, and ``make grade900-compare`` proves
+the module's ports cycle-equal to release 1.2's (Sedge-IQM specification,
+"Head registers in the ready FIFO"). Run: synthesis and placement of the
+patched sources at commit cdf3cd1, then the tree and its repair, all at 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - TNS (ps)
+     - Failing
+   * - placement, second run
+     - -16.0
+     - -800.5
+     - 158
+   * - placement, head registered
+     - -5.7
+     - -26.3
+     - 9
+
+The tree took the second run's settings (the state banks in columns 0 and 1,
+one delay buffer each). After its repair setup stood at -35.6 ps with 163
+failing endpoints, the worst of them now paths out of the state banks into
+the charge stage's owed counts. ``u_dequeue.deq_room`` came 54.7 ps early
+from its own buffer on this tree, against 30.0 ps on the second. A copy of
+the same placement with no delay buffer at the state banks reached -16.6 ps
+with 10 failing endpoints. Slack at the state bank pins on that copy, from
+the placement estimate with propagated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Column
+     - Read paths (ps)
+     - Address (ps)
+     - Write data (ps)
+   * - state bank 0
+     - 0
+     - -16.6
+     - +19.2
+     - +25.9
+   * - state bank 1
+     - 0
+     - -12.4
+     - +14.8
+     - +27.2
+   * - state bank 2
+     - 1
+     - -9.1
+     - +24.3
+     - +29.6
+   * - state bank 3
+     - 1
+     - +22.5
+     - +33.0
+     - +31.0
+
+No launching flip-flop had less than +10 ps from its output, so the issue
+side of the banks was closed at this stage, and the reads of the banks
+farthest west were what remained.
+
+Trial (8 threads, from the floorplan on the same synthesis): the pointer
+banks in channels 0 and 3 and the state banks in channels 1 and 2
+(``MACRO_BANK_ORDER``, a new floorplan setting), pointer banks two delay
+buffers late and state banks none. Placement read -19.1 ps (82 endpoints,
+the descriptor store's read check), and the tree's repair -27.1 ps with 41
+failing endpoints, the state banks' reads at -26.7, -23.4, -27.1 and +5.9 ps
+and their addresses at +14.4 to +33.0 ps. Moving the state banks nearer the
+logic thus did not shorten their read paths, and the run went on from the
+copy with release 1.2's macro placement. Release 1.0's floorplan stage with
+the setting empty gives its floorplan database again byte for byte (``cmp``
+against an earlier build of release 1.0 made after the floorplan scripts
+last changed, on the same synthesis).

@@ -182,4 +182,5 @@ Known limits, not failures of any check, each explained in `runs/history.rst`:
 
 The RTL was frozen at commit 1a4248a. The three changes made since then are
 given with their reasons in the specification, "RTL freeze", and each has a
-section in the design review.
+section in the design review. The 900 MHz grade adds a fourth to its own
+sources only (`grade900/rtl.patch`), given in the same places.
