@@ -835,8 +835,9 @@ and the runs record of the grade gives the patched runs.
        bounded run.
      - low
      - Give the Yosys call a time-out that fails the compare. Done at commit
-       cb4b3ff (900 s). With both bounded runs the compare takes about 5
-       minutes.
+       cb4b3ff (900 s). Its bounded runs were then cut to 5 cycles, which
+       still hold the base (cycles 2 and 3), and the compare takes a few
+       seconds.
      - Reading of ``compare_fifo.py``. The compare on the two copies passes
        (468 of 468 proven, 11 cycles after a reset cycle). The make target's
        own bad input, the head select loaded a cycle late, fails with 13

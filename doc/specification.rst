@@ -1626,7 +1626,7 @@ grade900-compare`` proves the cycle equivalence with Yosys. The SRAM is cut
 out of both copies, its inputs compared as the SRAM sees them and its read
 data shared. All 468 signals that the two copies share by name are proven
 equal by induction, on the assumption that all of them were equal in the
-cycle before, and two bounded runs of 12 cycles from one reset cycle, each
+cycle before, and two bounded runs of 5 cycles from one reset cycle, each
 copy from power-up values of its own, give the induction its base (outputs
 equal from the second cycle, shared registers from the third). ``make
 grade900-compare-bad`` loads ``head_held`` from the present count, a cycle

@@ -27,7 +27,7 @@ import re
 import subprocess
 import sys
 
-BMC_CYCLES = 12
+BMC_CYCLES = 5
 TIMEOUT_SECONDS = 900
 
 # The macro's ports as the ready FIFO connects them, and the ports that the
