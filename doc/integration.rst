@@ -819,8 +819,12 @@ What stays as in release 1.2:
   run), and its ``pin_order.cfg`` is the same file.
 - Port budgets in ps, the lane clocks, the 35 ps and 10 ps uncertainty, scan
   shift at 10 ns, and the crossings with their 0.9 ns bounds.
-- Function, cycle by cycle at the ports, since the RTL is release 1.2's
-  patched copy unchanged, and with it the errata (L1 fixed, L7 present).
+- Function, cycle by cycle at the ports, and with it the errata (L1 fixed,
+  L7 present). The grade's RTL is release 1.2's with the ready FIFO's head
+  valid flag and head select held in registers, and ``make
+  grade900-compare`` proves the FIFO's ports cycle-equal to release 1.2's
+  from the cycle after the first reset edge (Sedge-IQM specification, "Head
+  registers in the ready FIFO"). The locked bench passes on it unchanged.
 - Power grid design, bump pitch and the power sources.
 
 What differs:

@@ -458,3 +458,36 @@ copy with release 1.2's macro placement. Release 1.0's floorplan stage with
 the setting empty gives its floorplan database again byte for byte (``cmp``
 against an earlier build of release 1.0 made after the floorplan scripts
 last changed, on the same synthesis).
+
+Run: global routing of that copy at commit 11c7abf, 8 threads. Global
+routing had no overflow (9.76% of the resources used, M3 the fullest at
+22.5%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - TNS (ps)
+     - Failing
+     - Hold FF (ps)
+   * - after the tree's repair
+     - -16.6
+     - -73.9
+     - 10
+     - +9.0
+   * - global route, before repair
+     - -45.1
+     - -1,885.2
+     - 239
+     -
+   * - global route, after repair
+     - -30.3
+     - -725.3
+     - 100
+     - +10.4
+
+Before its repair the worst endpoint was state bank 1's address, and after
+it the state banks' reads into ``deferred_owed`` (-30.3 ps from state bank
+0). At global routing the register sinks' mean was 378.9 ps and the state
+bank drivers 366.2 and 373.9 ps, so the bank balancing added nothing.
