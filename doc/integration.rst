@@ -807,8 +807,8 @@ chains, the abstract LEF and the pin order are release 1.1's.
 The 900 MHz grade is release 1.2's function built afresh from synthesis
 with ``core_clk`` at 1.111 ns (Sedge-IQM specification, "900 MHz grade"). It
 takes the same place in the chip as releases 1.0 to 1.2. It is not signed off
-yet: setup at SS still misses (below), and the figures here come from its
-second run, read on the routed database without the ECO stage's repair
+yet: setup at SS and hold at FF still miss, and the figures here come from
+its third run, read on the routed database without the ECO stage's repair
 (runs record of the grade).
 
 What stays as in release 1.2:
@@ -837,14 +837,14 @@ What differs:
   in a session of its own, as for the releases.
 - The clock tree. Band flip-flops east of 240 um hang on the spines of
   columns 4 to 7, the pointer banks are clocked two delay buffers late, the
-  state and descriptor banks one, and ``u_dequeue.deq_room`` 30 ps early in
-  the placement estimate. On the second run core_clk's skew was 59.8 ps and
-  its insertion delay 343.2 ps at SS (47.1 and 233.2 ps at FF), against 43.9
-  and 340.4 ps in release 1.2.
-- Power and IR drop. The sustained workload at 1.111 ns gave 188.6 mW at TT
+  descriptor banks one, the state banks none, and ``u_dequeue.deq_room``
+  about 55 ps early in the placement estimate. On the third run core_clk's
+  skew was 62.7 ps and its insertion delay 341.8 ps at SS (47.6 and 232.9
+  ps at FF), against 43.9 and 340.4 ps in release 1.2.
+- Power and IR drop. The sustained workload at 1.111 ns gave 188.7 mW at TT
   (178.7 mW for release 1.2 at 1.176 ns), with the SRAMs' fixed figures
   scaled to 5.3, 1.06 and 2.12 mW. The static drop was 1.67% on VDD and
-  2.78% on VSS, against the 3% limit (1.61% and 2.69% in release 1.2).
+  2.79% on VSS, against the 3% limit (1.61% and 2.69% in release 1.2).
 - SLVT is 10.29% of the logic cells (9.44% in release 1.2), and the scan
   chains flush in 579 shifts (595 in release 1.2).
 

@@ -1544,9 +1544,11 @@ The fixes, at each class's cause:
   more and the flop's own input +36 ps. The flop sits with the dequeue unit,
   160 um east of the issue logic that it feeds, and its input logic is there
   too, so it is clocked 30 ps early from a buffer of its own
-  (``CLOCK_EARLY_FLOPS``) and the state banks take one delay buffer. On the
+  (``CLOCK_EARLY_FLOPS``) and the state banks took one delay buffer. On the
   third route a 60 ps advance of the same flop took the core skew to 85.1 ps,
-  and half of that is expected to stay within 80 ps.
+  and half of that is expected to stay within 80 ps. Once the ready FIFO's
+  head was registered the state banks took none (State bank clocks after
+  the change, below).
 - Band flip-flops east of 240 um are clocked from the first stage of their
   column's spine (``CLOCK_BAND_TAP_X``). On the grade's first tree the
   register tree reached them through long-wire buffers up to 80 ps late,
@@ -1685,6 +1687,15 @@ macro placement. The read paths hold about 800 ps of logic after the SRAM's
 240 ps clock-to-output, and the same paths on the second run's netlist kept
 +29.8 to +40.5 ps at this stage with the bank one buffer later, so the
 netlist that synthesis gives for the merge decides much of this class.
+
+On the extraction of the routed third run the state banks came out about
+60 ps earlier than the tree's estimate had them, so their reads passed
+(+21.1 to +45.2 ps) and their inputs missed instead, with the worst setup
+at -26.2 ps over 66 bank inputs, against -58.0 ps on the second run. Both
+sides of each state bank sum to -2.7 to +19.0 ps. The grade is not closed.
+The launching flip-flops of the failing inputs keep 100 ps and more at their
+own inputs, so an early clock on them, and a shorter merge, are the levers
+left (runs record of the grade).
 
 Releases
 --------

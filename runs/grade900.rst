@@ -491,3 +491,167 @@ Before its repair the worst endpoint was state bank 1's address, and after
 it the state banks' reads into ``deferred_owed`` (-30.3 ps from state bank
 0). At global routing the register sinks' mean was 378.9 ps and the state
 bank drivers 366.2 and 373.9 ps, so the bank balancing added nothing.
+
+Run: detailed routing and the ECO stage of the same run, 8 threads.
+Detailed routing ended with 0 violations after 5 iterations (23,050
+violations after the first, peak 31.7 GB, 77 minutes). The ECO stage's
+extraction read:
+
+::
+
+    eco: worst setup -26.2 ps at the slow corner, worst hold -4.4 ps at the fast corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst (ps)
+     - TNS (ps)
+     - Failing
+     - Worst path
+   * - setup, SS
+     - -26.2
+     - -648.3
+     - 66
+     - ``u_state_pipe.update_selects_queue`` into state bank 3's inputs
+   * - hold, FF
+     - -4.4
+     - -28.7
+     - 9
+     - the descriptor store's write buffer into descriptor bank 1's write data
+
+Against the second run's -58.0 ps at the same point, the worst setup slack
+gained 31.8 ps and the failing endpoints fell from 147 to 66. The stage then
+resized or moved 197 cells, removed the wires of 727 nets, and stopped again
+with GRT-0116 in its incremental global route, as on the second run. The
+run was finished with the ECO repair off, as the second run was.
+
+On the final database of that run (``grade900/timing.tcl``, functional
+mode, SS, extracted, propagated clocks) every failing endpoint is an input
+of a state or pointer bank, now mostly write data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst (ps)
+     - Total (ps)
+     - Endpoints
+   * - ``u_state_pipe`` into state banks 0 to 3
+     - -26.2
+     - -318.9
+     - 35
+   * - ``u_state_pipe`` into pointer banks 0 to 3
+     - -20.2
+     - -232.0
+     - 25
+   * - ``u_ready_fifo`` into state banks 0 to 3
+     - -22.5
+     - -97.3
+     - 6
+
+Slack at the bank pins on the same database shows where the time sits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Clock pins, late (ps)
+     - Read paths (ps)
+     - Address (ps)
+     - Write data (ps)
+   * - state banks 0 to 3
+     - 306.5 to 314.1
+     - +21.1 to +45.2
+     - -22.5 to -6.9
+     - -26.2 to -18.2
+   * - pointer banks 0 to 3
+     - 357.2 to 358.9
+     - +94.3 to +177.2
+     - +14.6 to +60.6
+     - -20.2 to -17.0
+
+The state banks came out about 60 ps earlier than the tree's placement
+estimate had them (368 to 373 ps), so their reads, which the tree's repair
+had seen failing, pass on the extraction, and their inputs fail instead.
+The two sides of each state bank sum to -2.7 to +19.0 ps. The launching
+flip-flops of the failing inputs keep large setup slack at their own inputs
+(``update_selects_queue`` +224.7 ps, ``head_held`` +103.9 ps, ``scan_queue``
++387 ps, ``phase`` +737.7 ps, ``cfg_data`` +839 ps and more), so they are the
+candidates for an early clock, and the pointer banks' write data for a later
+bank clock within the 350 ps insertion limit.
+
+Sign-off of the third run without the ECO repair
+------------------------------------------------
+
+Run: ``make grade900-eco ECO_REPAIR=0`` and ``make grade900-views`` on the
+third run's routed database, then ``make -k -j 2 signoff-900-run
+signoff-900-checks`` with ``G900_SIGNOFF_FLAGS="--release --out
+build/signoff/grade900_run3"``, at commit 11c7abf with the documents of the
+later commits, 8 threads. This is a reading, not a sign-off:
+
+::
+
+    FAIL  slack        33 of 36 items passed, 332 s
+    SIGNOFF FAIL sedge_iqm_900 (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - setup, func SS / TT / FF
+     - -26.2 / +154.6 / +222.8 ps; 66 of 18,446 endpoints miss at SS, by
+       0.648 ns in all
+   * - setup, shift SS / TT / FF
+     - +513.2 / +601.1 / +648.9 ps
+   * - hold, func and shift, SS / TT / FF
+     - +30.2 / +14.1 / -4.4 ps; 9 of 18,381 endpoints miss at FF, the
+       descriptor store's write buffer into descriptor bank 1's write data
+   * - DRC, LVS
+     - passed; 0 opens of 67,126 nets, 0 shorts
+   * - static IR drop
+     - 1.67% VDD (11.7 mV), 2.79% VSS (19.6 mV)
+   * - power at TT, workload at 1.111 ns
+     - 188.7 mW
+   * - slew, capacitance
+     - 0 pins over; worst slew 282 ps of 320 at SS, capacitance 18.6 of
+       23.0 fF
+   * - clock-pin slew at TT
+     - 56.8 ps, 0 of 8,725 pins over
+   * - skew and insertion (own check)
+     - core_clk 62.7 / 341.8 ps at SS, 47.6 / 232.9 ps at FF; lane clocks
+       at most 24.2 / 100.8 ps at SS
+   * - Gray buses (own check)
+     - passed, 8 buses of 6 bits, spread at most 25.7 ps, latest bit
+       431.0 ps
+   * - SLVT share (own check)
+     - 10.29%
+   * - outline, pins (own check, ``make grade900-pins``)
+     - passed; the abstract's outline, pins and pin order equal release
+       1.2's
+   * - scan chains (own check)
+     - 20 chains, flush passed in 579 shifts
+   * - pointer synchronizers (``make grade900-settle``)
+     - four write-pointer buses 32.9 years, read-pointer buses 9,430 years
+       (tau 25 ps and T0 50 ps assumed)
+   * - ready FIFO compare, four-state reset
+     - 468 of 468 matched signals proven, its bad input fails; reset
+       passed, 4,414 cycles judged
+   * - bench, coverage, mutants, gate level, equivalence
+     - 19 of 19; coverage and mutants passed; 24 of 24; equiv and rtl
+       passed
+   * - throughput, one bank, latency
+     - 95.23%, 63.8%, 8 cycles
+   * - cells
+     - 50,140 at synthesis, 9,060 um2 of standard cells
+
+Every bad input of the own checks failed as it must. The third run gained
+31.8 ps of setup at SS over the second, and it is the best routed figure of
+the grade so far. What limits it is the loop through the state banks: the
+issue and retire logic into their inputs, and their reads into the update
+stage's merge. On the extraction the two sides of each state bank sum to
+-2.7 to +19.0 ps, so the bank clock can only move the miss between them, and
+the remaining levers are the launching flip-flops' early clocks (large slack
+at their own inputs) and shorter logic in the merge. The ECO stage's
+incremental global route stopped with GRT-0116 on both runs that reached it.

@@ -45,14 +45,14 @@ the figure.
 | Target | Limit | 1.0 | 1.1 | 1.2 | 900 MHz grade |
 |---|---|---|---|---|---|
 | core clock period | 1.176 ns (850 MHz), the grade 1.111 ns (900 MHz) | 1.176 ns | 1.176 ns | 1.176 ns | 1.111 ns |
-| setup, func SS / TT / FF, routed, extracted (slack) | 0 ps | +7.6 / +189.9 / +263.9 ps | +8.5 / +189.0 / +263.3 ps | +8.5 / +189.2 / +263.8 ps | **-58.0** / +150.1 / +210.5 ps, 147 endpoints miss at SS (open) |
-| setup, shift SS / TT / FF (slack) | 0 ps | +510.9 / +599.7 / +646.5 ps | +511.2 / +599.0 / +646.2 ps | +510.6 / +599.0 / +646.4 ps | +512.7 / +602.8 / +650.5 ps |
-| hold, func and shift, SS / TT / FF (slack) | 0 ps | +27.2 / +16.7 / +5.9 ps | +28.4 / +16.7 / +5.9 ps | +28.1 / +16.7 / +5.9 ps | +21.7 / +14.2 / +1.8 ps |
+| setup, func SS / TT / FF, routed, extracted (slack) | 0 ps | +7.6 / +189.9 / +263.9 ps | +8.5 / +189.0 / +263.3 ps | +8.5 / +189.2 / +263.8 ps | **-26.2** / +154.6 / +222.8 ps, 66 endpoints miss at SS (open) |
+| setup, shift SS / TT / FF (slack) | 0 ps | +510.9 / +599.7 / +646.5 ps | +511.2 / +599.0 / +646.2 ps | +510.6 / +599.0 / +646.4 ps | +513.2 / +601.1 / +648.9 ps |
+| hold, func and shift, SS / TT / FF (slack) | 0 ps | +27.2 / +16.7 / +5.9 ps | +28.4 / +16.7 / +5.9 ps | +28.1 / +16.7 / +5.9 ps | +30.2 / +14.1 / **-4.4** ps, 9 endpoints miss at FF (open) |
 | crossing bounds, Gray buses, status and resets (crossings) | 900 ps | met, no scan chain ends on a synchronizer's first stage | passed in the sign-off | passed in the sign-off | passed |
-| skew per domain, SRAM pins included (`make check-clock-tree`) | 80 ps | core_clk 44.5 (SS), 31.3 (FF), lane clocks 26.6 at most | core_clk 44.1 (SS), 31.3 (FF), lane clocks 26.6 at most | core_clk 43.9 (SS), 31.3 (FF), lane clocks 26.6 at most | core_clk 59.8 (SS), 47.1 (FF), lane clocks 22.7 at most |
-| insertion delay per domain (`make check-clock-tree`) | 350 ps | core_clk 340.8 (SS), 231.8 (FF), lane clocks 99.0 at most | core_clk 340.5 (SS), 231.8 (FF), lane clocks 99.0 at most | core_clk 340.4 (SS), 231.8 (FF), lane clocks 99.0 at most | core_clk 343.2 (SS), 233.2 (FF), lane clocks 98.7 at most |
-| clock-pin slew at TT (clocks) | 60 ps | 51.7 ps, 0 of 8,706 pins over | 51.7 ps, 0 of 8,723 pins over | 51.7 ps, 0 of 8,723 pins over | 50.5 ps, 0 of 8,723 pins over |
-| Gray buses, bit-to-bit spread / every bit (`make check-gray-bus`) | under 100 ps / 900 ps | passed, spread 52.8 ps at most, latest bit 428.5 ps | passed, spread 52.3 ps at most, latest bit 429.4 ps | passed, 8 buses of 6 bits, spread 52.3 ps at most, latest bit 429.6 ps | passed, spread 16.7 ps at most, latest bit 432.3 ps |
+| skew per domain, SRAM pins included (`make check-clock-tree`) | 80 ps | core_clk 44.5 (SS), 31.3 (FF), lane clocks 26.6 at most | core_clk 44.1 (SS), 31.3 (FF), lane clocks 26.6 at most | core_clk 43.9 (SS), 31.3 (FF), lane clocks 26.6 at most | core_clk 62.7 (SS), 47.6 (FF), lane clocks 24.2 at most |
+| insertion delay per domain (`make check-clock-tree`) | 350 ps | core_clk 340.8 (SS), 231.8 (FF), lane clocks 99.0 at most | core_clk 340.5 (SS), 231.8 (FF), lane clocks 99.0 at most | core_clk 340.4 (SS), 231.8 (FF), lane clocks 99.0 at most | core_clk 341.8 (SS), 232.9 (FF), lane clocks 100.8 at most |
+| clock-pin slew at TT (clocks) | 60 ps | 51.7 ps, 0 of 8,706 pins over | 51.7 ps, 0 of 8,723 pins over | 51.7 ps, 0 of 8,723 pins over | 56.8 ps, 0 of 8,725 pins over |
+| Gray buses, bit-to-bit spread / every bit (`make check-gray-bus`) | under 100 ps / 900 ps | passed, spread 52.8 ps at most, latest bit 428.5 ps | passed, spread 52.3 ps at most, latest bit 429.4 ps | passed, 8 buses of 6 bits, spread 52.3 ps at most, latest bit 429.6 ps | passed, spread 25.7 ps at most, latest bit 431.0 ps |
 | sustained uniform throughput (bench `workload`) | 90% of peak | 95.02% | 95.14% | 95.14% | 95.23% (at 1.111 ns) |
 | one-bank throughput (bench `one_class`) | half of peak | 63.97% | 63.80% | 63.80% | 63.8% |
 | latency, empty queue with credit (bench `latency`) | 10 cycles | 8 | 8 | 8 | 8 |
@@ -62,21 +62,21 @@ the figure.
 | SLVT share (`make check-slvt`) | 28% | 9.17% of the logic cells | 9.36% of the logic cells | 9.44% of the logic cells | 10.29% of the logic cells |
 | outline and starting utilization (`make check-outline`, goals) | 1.5 : 1 (1.495 to 1.505), 118,600 to 119,200 um2, 53% | 422.820 x 281.880 um, 0.530 at the floorplan, 55.4% after routing (8,970 um2 of cells and 54,951 um2 of macros) | passed, 422.820 x 281.880 um, 1,514 pins by the pin order | passed, 422.820 x 281.880 um, 1,514 pins by the pin order | passed, 422.820 x 281.880 um, 1,514 pins by the pin order |
 | signals on M1 to M7 (routing) | M7 | M7 | passed in the sign-off | passed in the sign-off | passed in the sign-off |
-| static IR drop per rail (ir) | 3% | 1.61% VDD (11.3 mV at lane 2's buffer), 2.68% VSS (18.8 mV at lane 0's buffer) | 1.61% VDD (11.3 mV), 2.68% VSS (18.8 mV) | 1.61% VDD (11.3 mV), 2.69% VSS (18.8 mV) | 1.67% VDD (11.7 mV), 2.78% VSS (19.4 mV) |
-| slew, capacitance, fanout (electrical) | Liberty | 0 pins over, worst slew 275 ps of 320 at SS, capacitance 14.7 of 23.0 fF | 0 pins over, worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF | 0 pins over, worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF | 0 pins over, worst slew 304 ps of 320 at SS, capacitance 16.4 of 23.0 fF |
+| static IR drop per rail (ir) | 3% | 1.61% VDD (11.3 mV at lane 2's buffer), 2.68% VSS (18.8 mV at lane 0's buffer) | 1.61% VDD (11.3 mV), 2.68% VSS (18.8 mV) | 1.61% VDD (11.3 mV), 2.69% VSS (18.8 mV) | 1.67% VDD (11.7 mV), 2.79% VSS (19.6 mV) |
+| slew, capacitance, fanout (electrical) | Liberty | 0 pins over, worst slew 275 ps of 320 at SS, capacitance 14.7 of 23.0 fF | 0 pins over, worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF | 0 pins over, worst slew 275 ps of 320 at SS, capacitance 14.9 of 23.0 fF | 0 pins over, worst slew 282 ps of 320 at SS, capacitance 18.6 of 23.0 fF |
 | DRC (drc) | no class beyond a stock block's | passed, 232,174 markers in 18 stock classes not judged, 250 of 1,247 windows, 0 router violations | passed, 234,713 markers in 18 stock classes not judged, 250 of 1,247 windows, 0 router violations | passed, 234,801 markers in 18 stock classes not judged, 250 of 1,247 windows, 0 router violations | passed, 0 router violations |
-| LVS (lvs) | clean | passed, 0 opens of 66,180 nets, 0 shorts (metal traced to the cells' pins, since the kit has no device deck) | passed, 0 opens of 66,596 nets, 0 shorts | passed, 0 opens of 66,776 nets, 0 shorts | passed, 0 opens of 66,419 nets, 0 shorts |
-| power at TT, sustained workload (power) | none | 178.6 mW | 178.6 mW | 178.7 mW | 188.6 mW |
-| cells (size) | about 50,000 (ceiling 100,000) | 49,989 at synthesis (17 cache entries), 64,679 placed, 8,970 um2 | 9,011 um2 | 9,027 um2 | 50,190 at synthesis, 8,991 um2 |
+| LVS (lvs) | clean | passed, 0 opens of 66,180 nets, 0 shorts (metal traced to the cells' pins, since the kit has no device deck) | passed, 0 opens of 66,596 nets, 0 shorts | passed, 0 opens of 66,776 nets, 0 shorts | passed, 0 opens of 67,126 nets, 0 shorts |
+| power at TT, sustained workload (power) | none | 178.6 mW | 178.6 mW | 178.7 mW | 188.7 mW |
+| cells (size) | about 50,000 (ceiling 100,000) | 49,989 at synthesis (17 cache entries), 64,679 placed, 8,970 um2 | 9,011 um2 | 9,027 um2 | 50,140 at synthesis, 9,060 um2 |
 | scan chains (`make check-scan-flush`) | 600 flops, one domain each | 20 chains, flush passes, 578 shifts | 20 chains of 123 to 531 flops (chain 10 takes the 17 new flops), one domain each, flush passes, 595 shifts | 20 chains as in 1.1 (no new flop), 123 flops on each lane chain, 513 to 531 on the core chains, flush passes, 595 shifts | 20 chains, flush passes, 579 shifts |
 | bench on the RTL (bench) | every run passes | passed | 19 of 19 | 19 of 19 | 19 of 19 (at 1.111 ns) |
-| coverage (coverage) | 90% of lines and branches | 99.8% lines, 98.9% branches | 99.8% lines, 98.9% branches | 99.80% lines, 98.96% branches | passed |
-| mutants caught (mutants) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (28 of 30 in the draw `--seed 3`, in a run of its own at 3661952) | 30 of 30, 20 of 20, and the request generator's unit test, added after the release commit, kills the two steer mutants that the bench cannot see (`make eco12-unit-bad`) | passed |
+| coverage (coverage) | 90% of lines and branches | 99.8% lines, 98.9% branches | 99.8% lines, 98.9% branches | 99.80% lines, 98.96% branches | 99.80% lines, 98.96% branches, on the grade's sources |
+| mutants caught (mutants) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (28 of 30 in the draw `--seed 3`, in a run of its own at 3661952) | 30 of 30, 20 of 20, and the request generator's unit test, added after the release commit, kills the two steer mutants that the bench cannot see (`make eco12-unit-bad`) | 30 of 30, 20 of 20, on the grade's sources |
 | gate-level bench on the final netlist | pass | 6 of 6 runs from random starts (`make bench-gates`) | 24 of 24 items (gatesim) | 24 of 24 items (gatesim) | 24 of 24 items (gatesim) |
 | equivalence (equiv, rtl) | equal | passed, one of 28,612 compare points (`u_link_rx.check_crc_good`) on 20,000 random cycles | final netlist equal to the patched synthesis and the patched RTL (8,898 of 8,899 registers proved, one on random runs) | final netlist equal to the patched synthesis and the patched RTL (8,898 of 8,899 registers proved, one on random runs) | final netlist equal to the synthesis and the RTL |
 | [frozen] against the base release's final database (frozen) | ports, pins, pin order, outline, placement and clock tree kept, changes within the goals | not applicable | 910 cells added (17 registers, 877 gates, 16 buffers), 494 removed, 0 resized, 0 moved, 2,292 nets routed again, within the goals of `signoff/sedge_iqm_eco.toml` | 253 cells added (253 gates, no register, no buffer), 73 removed, 0 resized, 0 moved, 604 nets routed again, within the goals of `signoff/sedge_iqm_1_2.toml` (279, 279, 26, 0, 837) | not applicable (built from synthesis) |
 | LEF and pin order (`make eco-views`, `make eco12-views`) | equal to the base release's | not applicable | equal to 1.0's byte for byte | equal to 1.1's byte for byte | pins and pin order equal to 1.2's (`make grade900-pins`) |
-| request words decided and sent | every word sent, once, in order | a word lost under L1, which no bench run shows | a word lost under L1, which no bench run shows | all sent, once, in order in every run of the bench with the probe (`make eco12-bench-probes`, development run), and 1.2's bench fails on 1.1's RTL in all nine groups of merged-read cases (`make eco12-bench-bad`) | as 1.2 (same RTL) |
+| request words decided and sent | every word sent, once, in order | a word lost under L1, which no bench run shows | a word lost under L1, which no bench run shows | all sent, once, in order in every run of the bench with the probe (`make eco12-bench-probes`, development run), and 1.2's bench fails on 1.1's RTL in all nine groups of merged-read cases (`make eco12-bench-bad`) | not run on the grade; its ready FIFO is proven cycle-equal to 1.2's at its ports (`make grade900-compare`) |
 | sign-off verdict (`signoff run`) | SIGNOFF PASS at the release bars | `SIGNOFF PASS sedge_iqm: 30 passed; not applicable: frozen, antenna, levels, faults`, at 436c03c on the release run's database | `SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults`, in `make signoff` and again with `--release` | `SIGNOFF PASS sedge_iqm_1_2: 31 passed; not applicable: antenna, levels, faults`, with `--release` in `make signoff`, the record unchanged | **not signed off**: `SIGNOFF FAIL sedge_iqm_900: 28 passed; failed: slack, record` |
 
 Runs behind each column, unless a cell names another:
@@ -84,7 +84,7 @@ Runs behind each column, unless a cell names another:
 - 1.0: its release run, `make signoff` in a clean clone at f72bbb5, advanced to 04823f7 before its ECO stage (`runs/release.rst`).
 - 1.1: the release run at e115aaa, `make signoff` in a clean clone with 8 threads (`runs/release_1_1.rst`).
 - 1.2: the release run at 16ca45e, `make signoff` in a clean clone with 8 threads (`runs/release_1_2.rst`).
-- 900 MHz grade: its second run at 1da303d, routed and finished without the ECO stage's repair, with the whole `signoff run` at 760182a (`runs/grade900.rst`). Not signed off: setup misses at SS, and the record has no row yet.
+- 900 MHz grade: its third run (the ready FIFO's head registered, `grade900/rtl.patch`) at 11c7abf, routed and finished without the ECO stage's repair, which stopped with GRT-0116, with the whole `signoff run` and own checks (`runs/grade900.rst`). Not signed off: setup misses at SS and hold at FF, and the record has no row yet.
 
 The SRAM macros have only a typical Liberty view, derated by 10% at every
 corner, and their power is the specification's fixed figure, so every timing,
@@ -163,7 +163,7 @@ No sign-off check of any release is open.
 
 Open:
 
-- 900 MHz grade: not signed off. Setup at SS misses by 58.0 ps on the routed extraction of its second run, on the ready FIFO's paths into the state and pointer bank inputs, and that run's ECO stage stopped with GRT-0116 (congestion in its incremental global route); with congestion allowed it routed but read -69.0 ps. Both misses of the grade's sign-off, this setup and the record's missing row, stand in `signoff/pending` with their figures; no release has a pending row. Every other target that the grade's sign-off and own checks measure passed on that database (`runs/grade900.rst`).
+- 900 MHz grade: not signed off. On its third run, with the ready FIFO's head registered by the grade's own RTL patch (proven cycle-equal at the FIFO's ports), setup at SS misses by 26.2 ps on 66 state and pointer bank inputs (the second run missed by 58.0 ps), and hold at FF by 4.4 ps on 9 write-data pins of descriptor bank 1 that the ECO stage's repair would have taken, but that stage stopped with GRT-0116 (congestion in its incremental global route) on both runs that reached it. The state banks' two sides (inputs and reads) sum to -2.7 to +19.0 ps on the extraction, so the next levers are early clocks on the launching flip-flops and shorter merge logic. The misses stand in `signoff/pending` with their figures; no release has a pending row. Every other target of the grade's sign-off and own checks passed on that database, and the grade's release run (`make signoff-900` from a clean checkout) is not made yet (`runs/grade900.rst`).
 
 Known limits, not failures of any check, each explained in `runs/history.rst`:
 
