@@ -732,7 +732,9 @@ and the runs record of the grade gives the patched runs.
        least 10 ns and the arbiter waits for ``init_done``.
      - low
      - Say "from the first cycle after the first reset edge" in the patch's
-       comment and in the compare's description. The specification says so.
+       comment and in the compare's description. Both say so now, and so
+       does the specification. The patch's comment changed after the third
+       run's synthesis, which it does not affect.
      - The compare's ``sat`` call, read. The specification's minimum reset
        length, read.
    * - H5. The patch's comment cites the specification's "900 MHz grade"

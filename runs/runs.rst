@@ -541,3 +541,43 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router
      - not read
      - ``grade900.rst``
+   * - 900 MHz grade, third run's placement (ready FIFO's head registered)
+     - cdf3cd1
+     - placement
+     - -5.7
+     - -26.3
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``grade900.rst``
+   * - 900 MHz grade, third run's tree with the state banks one buffer late
+     - cdf3cd1
+     - repair after the tree
+     - -35.6
+     - -1,532.1
+     - +9.0
+     - not run
+     - not run
+     - not read
+     - ``grade900.rst``
+   * - 900 MHz grade, trial of the state banks in the middle channels (``MACRO_BANK_ORDER`` as in the record)
+     - 11c7abf
+     - repair after the tree
+     - -27.1
+     - -512.0
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``grade900.rst``
+   * - 900 MHz grade, third run (state banks without delay), routed and read by the whole ``signoff run`` without the ECO repair
+     - 11c7abf
+     - GDS, views, whole ``signoff run`` (``sedge_iqm_900``, FAIL on slack and record)
+     - -26.2
+     - -648.3
+     - -4.4 at FF
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 9,060 of cells, the sign-off's count
+     - ``grade900.rst``
