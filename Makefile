@@ -46,13 +46,16 @@ ci: refmodel bench-mutants bench-cache bench-cache-bad reset-x gpl flow-check fl
 
 # Release 1.2's copy and the grade's copy over it are made once, before the
 # checks that read them, since each of them runs on a make of its own. The
-# grade adds its compare, the compare's bad input and the locked bench on its
-# sources. Its coverage and mutants run in make signoff-900.
+# grade adds its compare and the compare's bad input, a few seconds, which
+# carry release 1.2's bench over to the grade's ready FIFO. The locked bench,
+# coverage and mutants on the grade's sources (make grade900-function, about
+# 6 minutes at 4 threads) run in make signoff-900, since CI had 81 s left of
+# its 20 minutes.
 eco12-function:
 	$(MAKE) eco12-src
 	$(MAKE) grade900-src
 	$(MAKE) -k -j 4 FUNCTION_NICE="$(FUNCTION_NICE)" eco12-refmodel eco12-bench-mutants eco12-bench-probes eco12-bench-bad \
-		eco12-unit eco12-unit-bad grade900-compare grade900-compare-bad grade900-bench
+		eco12-unit eco12-unit-bad grade900-compare grade900-compare-bad
 
 # The function runs yield the cores to the flow, which is CI's longest chain
 ci: FUNCTION_NICE := nice -n 10

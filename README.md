@@ -120,9 +120,12 @@ check on the placed database, and `signoff run --early` on it. It runs the
 same function checks on the patched copies of 1.1 (`make eco-refmodel
 eco-bench-mutants`) and 1.2 (`make eco12-function`, which adds 1.2's probes,
 its bench on 1.1's RTL and the request generator's unit test, each with its
-bad input), and compares the grade's constraints with the block's (`make
-grade900-sdc grade900-sdc-bad`). CI passed in 884 s on the landing of
-0113d75, before the grade's two checks were added; they take under a second.
+bad input), and for the 900 MHz grade compares its constraints with the
+block's and its ready FIFO with release 1.2's, each with a bad input (`make
+grade900-sdc grade900-sdc-bad grade900-compare grade900-compare-bad`, a few
+seconds). CI passed in 1,119 s on the landing of 1c95582, before the
+compare was added. The grade's bench, coverage and mutants run in `make
+signoff-900` (`make grade900-function` alone).
 
 `make signoff` rebuilds the three releases from a clean checkout. Release 1.0
 goes from synthesis to GDS and the hand-off views, and 1.1 and 1.2 follow as
