@@ -74,24 +74,20 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # Macro row. Each channel faces the pins of the two macros beside it: the
 # west one is mirrored (MY) so that its left-edge pins face east.
 # MACRO_BANK_ORDER, where it is set, names the eight state and pointer banks
-# from west to east (state0 to pointer3).
-if {$::env(MACRO_BANK_ORDER) eq ""} {
-  set channel_pairs [list \
-    [lindex $state_banks 0] [lindex $state_banks 1] \
-    [lindex $state_banks 2] [lindex $state_banks 3] \
-    [lindex $pointer_banks 0] [lindex $pointer_banks 1] \
-    [lindex $pointer_banks 2] [lindex $pointer_banks 3]]
-} else {
-  set channel_pairs {}
-  foreach name $::env(MACRO_BANK_ORDER) {
-    if {![regexp {^(state|pointer)([0-3])$} $name -> role bank]} {
-      error "floorplan: $name in MACRO_BANK_ORDER is not a state or pointer bank"
-    }
-    lappend channel_pairs [lindex [set ${role}_banks] $bank]
+# from west to east.
+set bank_order $::env(MACRO_BANK_ORDER)
+if {$bank_order eq ""} {
+  set bank_order {state0 state1 state2 state3 pointer0 pointer1 pointer2 pointer3}
+}
+set channel_pairs {}
+foreach name $bank_order {
+  if {![regexp {^(state|pointer)([0-3])$} $name -> role bank]} {
+    error "floorplan: $name in MACRO_BANK_ORDER is not a state or pointer bank"
   }
-  if {[llength [lsort -unique $channel_pairs]] != 8 || [llength $channel_pairs] != 8} {
-    error "floorplan: MACRO_BANK_ORDER must name each of the eight banks once"
-  }
+  lappend channel_pairs [lindex [set ${role}_banks] $bank]
+}
+if {[llength $channel_pairs] != 8 || [llength [lsort -unique $channel_pairs]] != 8} {
+  error "floorplan: MACRO_BANK_ORDER must name each of the eight banks once"
 }
 foreach lower $descriptor_lower upper $descriptor_upper {
   lappend channel_pairs $lower $upper

@@ -59,17 +59,15 @@ $(G900_EVIDENCE)/placed_%.txt: $(G900_SDC) grade900/timing.tcl
 # and descriptor banks missed by up to 56.5 ps while their read paths kept
 # 141 to 480 ps. Their clock pins were extracted at 296 to 319 ps against the
 # 350 ps insertion limit, so two delay buffers (37 ps) and one (19 ps) is all
-# they take. The state banks take one once u_dequeue.deq_room, which launches
-# every path that missed into them after the grade's first tree (-22.3 ps,
-# with +26 to +43 ps out of the banks and +36 ps into deq_room), is clocked
-# early from a buffer of its own.
+# they take. The state banks take none since the ready FIFO's head is
+# registered: on the third run's tree with one, paths out of state banks 0 to
+# 2 into the charge stage missed by up to 35.6 ps while their inputs kept no
+# more than 16 ps. u_dequeue.deq_room, which launched every path that missed
+# into them after the grade's first tree (-22.3 ps, with +36 ps into the flop),
+# is clocked early from a buffer of its own.
 # Band flip-flops east of 240 um are clocked from the spines of columns 4 to
 # 7. On the grade's first tree the register tree reached them through 15
 # long-wire buffers, up to 80 ps later than its other leaves.
-# The state banks take no delay buffer since the ready FIFO's head is
-# registered: on the third run's tree with one, paths out of state banks 0 to
-# 2 into the charge stage missed by up to 35.6 ps while their inputs kept no
-# more than 16 ps.
 G900_SETTINGS = CLOCK_BANK_DELAYS="clock_banks2 2 clock_banks3 2 clock_banks4 1 clock_banks5 1 clock_banks6 1 clock_banks7 1" \
 	CLOCK_EARLY_FLOPS=u_dequeue.deq_room CLOCK_BAND_TAP_X=240
 G900_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G900_OUT)/design.json"))["files"]))')

@@ -457,7 +457,9 @@ logic thus did not shorten their read paths, and the run went on from the
 copy with release 1.2's macro placement. Release 1.0's floorplan stage with
 the setting empty gives its floorplan database again byte for byte (``cmp``
 against an earlier build of release 1.0 made after the floorplan scripts
-last changed, on the same synthesis).
+last changed, on the same synthesis), again after the setting's two branches
+became one default order, and an order that names
+state bank 0 twice stops the stage with its error.
 
 Run: global routing of that copy at commit 11c7abf, 8 threads. Global
 routing had no overflow (9.76% of the resources used, M3 the fullest at
