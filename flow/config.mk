@@ -62,6 +62,7 @@ export TIE_SEPARATION = 0.5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SCAN_CHAIN_MAX = 600
+export SCAN_LINK_CELL = BUFx2_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
 # Longest wire that electrical repair leaves without a buffer, in um, at
 # placement and global routing. On the fourth route a BUFx3 driving 150 um

@@ -217,6 +217,36 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
+# Synchronizer stages on one leaf
+# The tree builder clusters sinks by place and can hang a synchronizer's two
+# stages on different leaves, whose skew would come off the settling time. A
+# first stage joins its second stage's leaf.
+set pairs 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {\.stage1(\\?\[|\$)} [$inst getName]]} {
+    continue
+  }
+  set second {}
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend second [$iterm getInst]
+    }
+  }
+  if {[llength $second] != 1} {
+    error "cts: synchronizer stage [$inst getName] drives [llength $second] D pins"
+  }
+  incr pairs
+  set leaf [[[lindex $second 0] findITerm CLK] getNet]
+  set clock_pin [$inst findITerm CLK]
+  if {[[$clock_pin getNet] getName] ne [$leaf getName]} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    incr moved
+  }
+}
+puts "cts: $pairs synchronizer pairs, $moved first stages moved to their second stage's leaf"
+
 # Buffer that drives a clock net, and the net at its input
 proc net_driver {net} {
   set driver ""

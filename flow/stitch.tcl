@@ -5,7 +5,10 @@
 # flip-flops in strips of equal count from west to east. Each chain runs north in the west half of its area and back
 # south in the east half, so that both of its ends lie near the south edge.
 # A synchronizer's first stage is stitched right before its second stage,
-# so it feeds nothing but that stage and never ends a chain.
+# so it never ends a chain. The link into the second stage's SI goes through
+# a buffer of its own, which takes any hold delay that shift mode needs, and
+# the net from the first stage's QN to the second stage's D is marked don't
+# touch, so that no repair puts a cell between the two stages.
 
 set block [ord::get_db_block]
 set max_length $::env(SCAN_CHAIN_MAX)
@@ -149,6 +152,29 @@ if {$strip != $strip_count} {
   error "stitch: $strip core_clk strips for $strip_count chains"
 }
 
+# Scan link from a synchronizer's first stage into its second stage's SI
+set link_master [[ord::get_db] findMaster $::env(SCAN_LINK_CELL)]
+if {$link_master eq "NULL"} {
+  error "stitch: no scan link cell $::env(SCAN_LINK_CELL)"
+}
+set links 0
+
+proc scan_link {first second} {
+  global block link_master links
+  set stage_net [[$first findITerm QN] getNet]
+  set name "[$second getName]_scan_link"
+  set buffer [odb::dbInst_create $block $link_master $name]
+  set link_net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $stage_net
+  [$buffer findITerm Y] connect $link_net
+  lassign [$second getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $stage_net setDoNotTouch 1
+  incr links
+  return $link_net
+}
+
 # Connections: scan_in[k], SI to QN along the chain, last QN to scan_out[k]
 set report [open $flow_out/reports/scan_chains.txt w]
 dict for {chain entry} $chains {
@@ -170,9 +196,14 @@ dict for {chain entry} $chains {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
+  set previous ""
   foreach flop $flops {
+    if {[dict exists $before $flop] && [lsearch -exact [dict get $before $flop] $previous] >= 0} {
+      set net [scan_link $previous $flop]
+    }
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
+    set previous $flop
   }
 
   # The RTL ties the scan outputs low. The tie cell goes once it drives nothing.
@@ -202,3 +233,4 @@ dict for {chain entry} $chains {
   }
 }
 close $report
+puts "stitch: $links synchronizer links through $::env(SCAN_LINK_CELL), their stage nets don't touch"
