@@ -65,8 +65,8 @@ that covers it (runs as in the specification's Verification table).
      - ``workload`` (throughput figure with request-sized grants)
    * - S6. The relist scan gets no slot at peak load, so queues left unlisted while the ready FIFO was full can starve.
      - medium
-     - One odd slot in 64 is reserved for the scan while the ready FIFO has room.
-     - ``limits_link`` (600 eligible queues with ``deq_ready`` low, then traffic at 80% of peak; full peak is not run, since a scan pass then takes about 524,000 cycles)
+     - One odd slot in 64 is reserved for the scan. Releases 1.0 to 1.2 give it only while the ready FIFO has room, which at full load it seldom has, so a queue can still wait three passes there. Release 1.3 gives it whatever ordinary listings leave in the FIFO (R1 to R3 below).
+     - ``limits_link`` (600 eligible queues with ``deq_ready`` low, then traffic at 80% of peak), and at full peak ``make r13-bench-relist``, which fails on release 1.2 (``make r13-bench-relist-bad``)
 
 High-water mark of one spare entry and parallel tag compare
 -----------------------------------------------------------
@@ -597,7 +597,7 @@ synchronizer. No flow stage or sign-off run was made.
    * - G3. The MTBF table overstates the settling time of the write-pointer buses. Its 1,075 ps is right for the bits whose stages are joined by the inverter alone (1,071 to 1,075 ps measured at 850 MHz). In 7 of the 24 write-pointer bits of release 1.2, hold repair put BUFx2 RVT buffers in the stage-to-stage path. In four of them the scan chain runs from a first stage straight into its own second stage's scan input, and the two buffers that fix that link sit on the net that also feeds the inverter to the D pin. Lane 3's bit 3, for example, runs from ``stage1[3]`` QN through ``hold21634`` and ``hold21120`` to INVx1 and ``q[3]``. In the other three, whose stages hang on different clock leaves, one buffer sits on the D branch itself. These bits settle in 1,040 to 1,042 ps (one buffer) and 1,010 to 1,017 ps (two) at 850 MHz, and 945 to 977 ps at 900 MHz. Counting each Gray bit at its own share of the word rate (a half for bit 0 down to a thirty-second for bits 4 and 5), with the section's tau of 25 ps and T0 of 50 ps, the four write-pointer buses give 427 years at 850 MHz and 30 years at 900 MHz, against the table's 1,100 and 77. The chip's eight blocks then give 3.8 years at 900 MHz. The read-pointer buses have no such buffers (1,118 to 1,141 ps).
      - medium
      - Keep hold buffers off the synchronizers' D paths. Both stages of a synchronizer go on one clock leaf, and the stitch does not link a first stage to its own second stage, or gives such a link its hold delay on the scan input's branch alone. The section then takes each bit's settling time from the grade database's own timing of the stage-to-stage paths and states the chip-level MTBF that the figures must meet.
-     - ``make grade900-settle`` (``grade900/settle.tcl``, part of ``make signoff-900``) reports each bit's settling time and the buses' MTBF from a database's own timing. On release 1.2's final database it gives the figures above: 427 years at 850 MHz and 30 years at 900 MHz for the four write-pointer buses. On the grade's second run it gives 37.3 years, with the least settling time 953.8 ps. The stitching and hold repair are not changed for the grade, and no MTBF target is set.
+     - ``make grade900-settle`` (``grade900/settle.tcl``, part of ``make signoff-900``) reports each bit's settling time and the buses' MTBF from a database's own timing. On release 1.2's final database it gives the figures above: 427 years at 850 MHz and 30 years at 900 MHz for the four write-pointer buses. On the grade's second run it gives 37.3 years, with the least settling time 953.8 ps. The grade keeps release 1.2's stitching and hold repair, and no MTBF target is set. Release 1.3 makes the fix from synthesis (release 1.3 section below), and ``make r13-sync-stages`` checks every synchronizer's stages and reports their settling times and MTBF.
    * - G4. Hold at FF is not counted for the late bank clocks, although the descriptor banks' write data holds the block's worst hold path. Scaled by the tree's ratio of FF to SS latency (214.5 / 322.0 = 0.67), the planned delays are about 37 ps at FF for the pointer banks and 25 ps for the descriptor banks. On release 1.2's FF hold slacks, 14 of the 204 pointer-bank inputs then fail (worst -6.7 ps, ``u_pointer_bank0`` ``addr_in[1]`` from ``init_row[1]``) and 74 fall under the flow's 15 ps hold margin. 83 of the 364 descriptor-bank inputs fail (worst -18.7 ps, ``g_bank[1]`` lower ``wd_in[3]`` from ``buffer_entry[1][28]``, +5.9 ps in release 1.2) and 225 fall under the margin.
      - low
      - None in the plan beyond counting it, since the flow's hold repair runs after the tree stage and sees the delays. The descriptor write-data paths that fail keep at least +427 ps of setup at SS, enough for the hold buffers. A pointer bank's address is ``bank_address[b]``, shared with state bank b and carrying the read-row paths of the block's worst setup, so its hold delay belongs on the ``init_row`` branch ahead of the address mux, not at the macro pin. The smaller delays of G1 also shrink this cost.
@@ -844,3 +844,88 @@ and the runs record of the grade gives the patched runs.
        (468 of 468 proven, 11 cycles after a reset cycle). The make target's
        own bad input, the head select loaded a cycle late, fails with 13
        matched signals unproven, and its expected message matches.
+
+Scan reservation and synchronizer stages (release 1.3)
+------------------------------------------------------
+
+Release 1.3 gives the SCAN its reserved odd slot whatever the ready FIFO
+holds, keeps places in the FIFO that only a SCAN visit fills, owes one
+reserved slot that the scan cannot take, and removes every cell from between
+the two stages of each synchronizer (the first stage stored inverted, so that
+its QN drives the second stage's D pin, a scan-link buffer of its own into the
+second stage's SI, the stage net marked don't touch, both stages on one clock
+leaf). We reviewed the change against the requirements and the
+specification's Issue arbiter, Ready FIFO, Scan, Rates, Latency and
+Clock-domain crossings sections, worked the cases below through the RTL, and
+ran them on a Verilator harness of ``iqm_state_pipe``, ``iqm_ready_fifo`` and
+``iqm_dequeue`` with a model of the link-operation FIFO, offered enqueues in
+every cycle, ``creq_hold`` driven directly and a check of the FIFO's order,
+count and overwrites. On release 1.2's RTL the harness shows the fault that
+the change mends (a wait of 2,014,190 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1. In the first form of the change, the reserved SCAN issued at any
+       fill and listed on a scan room of 511 ids. With urgent link operations
+       taking about 18 slots in 19, an owed SCAN took the only free odd
+       slots, where a DEQ would have popped, so two SCAN pushes came with no
+       pop between them and the second visit found 512 ids and deferred its
+       queue (seed 7, cycle 1,676,674). Over 12 million cycles 284 visits
+       failed, and a queue deferred at cycle 92,008 waited 1,020,569 cycles.
+     - medium
+     - The reserved or owed SCAN issues only while the FIFO holds at most
+       510 ids. Ordinary pushes stop at 508 and leave at most 510, so they
+       never hold it off, and at more than 510 the DEQ takes the odd slot and
+       pops. A SCAN then finds at most 511 ids at U and always lists.
+     - The harness on the mended RTL: no failed visit in 12 million cycles
+       with link storms (seed 11), 3 million with storms and a held request
+       FIFO (seed 3) and 3 million with seed 7, at most 511 ids held, the
+       longest wait 534,080 cycles, over the pass only where R2's stretches
+       lost owed slots. ``make r13-bench-relist``.
+   * - R2. ``scan_owed`` is one bit. A run of urgent link operations, a
+       held request FIFO or a high-water stretch longer than 64 cycles owes
+       the first reserved slot and loses the others, so the pass grows by
+       about the run's length. With ``creq_ready`` low for 400 cycles every
+       5,000, 5,122 slots were lost in 12 million cycles and the longest
+       relist wait was 544,284 cycles.
+     - medium, documents
+     - The specification's Scan section and the interface's retry bound say
+       that the bounds hold in plain cycles while the block issues and the
+       output drains, and that such a stretch adds its own length. An owed
+       count would take DEQ slots after each stretch and was not made.
+     - Reading.
+   * - R3. The 1,024 cycles behind a full ready FIFO assume a DEQ every
+       other cycle. With an ENQ in every even cycle and the reserved odd
+       slot taken by the SCAN, a DEQ gets 31 odd cycles in 64, and 511 ids
+       take up to 1,055 cycles, so the strict worst case of a relist is
+       525,343 cycles, 31 over the stated bound.
+     - low
+     - The specification gives the strict figure beside the bound. The
+       relisting run measures well under it.
+     - ``make r13-bench-relist``.
+   * - R4. The lock-flag synchronizers of lanes 0 and 3 settle 26 ps and
+       12 ps less than the others, since placement put the first stage
+       16.5 um from its second stage (4 fF on the stage net). Their stages
+       share a leaf and no cell stands between them.
+     - low
+     - None. Lock flags change rarely and have no MTBF target.
+     - The synchronizer check's report (``make r13-sync-stages``).
+
+Checked with no fault: the FIFO never held more than 512 ids in runs of 3
+to 12 million cycles in every mode (the macro reached 255 words and the input
+stage 4 entries), the retirement mask covered the bank of every issued
+operation, ``scan_owed`` resets and the phase stays at 0 until initialization
+ends, the owed SCAN never takes an even cycle, and the latency from ENQ issue
+to ``deq_valid`` is unchanged. The 65 synchronizer pairs of the run's tree
+database are linked directly and each on one leaf, with at least +12.6 ps of
+hold at the fast corner from the first stage to the second stage's D pin, on
+estimated parasitics. The reset values, the reset synchronizer's
+``test_mode`` bypass, the Gray code and the scan data were checked by reading
+only. Not checked in this review: hold after routing and in shift mode
+through the link buffer, and the four-state reset and scan flush simulations,
+which the release's own checks run.

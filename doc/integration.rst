@@ -577,9 +577,11 @@ Resets
 ------
 
 Each domain has its own active-low reset pin, asynchronous at the pin and
-synchronized by two flops inside. The chip may assert and release a reset at
-any time. Every reset pin must stay low for at least 10 ns, eight cycles of
-the slowest clock.
+synchronized by two flops inside. The logic enters and leaves reset on the
+third rising edge of its own clock after the pin changes, one more if the
+change meets the synchronizer's setup window. The chip may assert and release
+a reset at any time. Every reset pin must stay low for at least 10 ns, eight
+cycles of the slowest clock.
 
 .. list-table::
    :header-rows: 1
@@ -600,10 +602,12 @@ the slowest clock.
        Queue state and descriptors are untouched.
 
 While the core is in reset or initializing, ``enq_ready``, ``deq_valid`` and
-``creq_valid`` are low. Lane words are ignored during that lane's reset.
-``pbuf_out`` keeps following ``pbuf_in`` through every reset and in every
-mode. ``test_mode`` holds every synchronized reset inactive, so scan shift
-and capture do not see the reset pins.
+``creq_valid`` are low. They fall at the third core_clk edge after
+``core_rst_n`` falls. Lane words are ignored during that lane's reset, and a
+lane takes its words from the second ``rx_clkN`` edge after ``rx_rst_nN``
+rises. ``pbuf_out`` keeps following ``pbuf_in`` through every reset and in
+every mode. ``test_mode`` holds every synchronized reset inactive, so scan
+shift and capture do not see the reset pins.
 
 Scan
 ----
@@ -858,14 +862,27 @@ Errata by release
      - 1.0
      - 1.1
      - 1.2
+     - 1.3
    * - L1: the request word of a charge is lost when a configuration read merges with it in the state pipeline (the queue named by QUEUE_SELECT), and the scan repeats it after one to two passes
      - present
      - present
+     - fixed
      - fixed
    * - L7: with a REQ_SIZE minimum of 0, a queue outside backlog mode whose grant leaves its balance exactly at zero asks for 0 bytes, and a scheduler that grants what was asked never lets it send. Software must program a minimum of at least one byte.
      - present
      - present
      - present
+     - present
+   * - S6: at full load the scan's reserved slot waits for room in the ready FIFO, which ordinary listings keep at its limit, so a queue left unlisted while the FIFO was full can wait up to three scan passes (1.56 million cycles seen against the bound of 525,312), and a lost grant's retry is stretched the same way
+     - present
+     - present
+     - present
+     - fixed
+   * - G3: hold repair puts buffers between the two stages of some synchronizers, which takes 30 to 65 ps from their settling time (7 of the 24 write-pointer bits in 1.2's final database, 427 years of MTBF for the four write-pointer buses at 850 MHz against 1,100)
+     - present, not measured
+     - present, not measured
+     - present
+     - fixed
 
 No other erratum of the block is known. The Sedge-IQM design review lists
 every fault found and what covers it.

@@ -164,7 +164,9 @@ Order rules:
 Rates and limits:
 
 - Peak rate is one enqueue and one dequeue per two cycles. ``enq_ready`` is
-  high at least every other cycle while the block has room.
+  high at least every other cycle while a descriptor slot is free and issue
+  is not held (queue-state cache at its high-water mark, request FIFO above 8
+  entries, link-operation FIFO above its watermark).
 - Traffic that keeps every queue on one state bank (see the specification,
   "State pipeline") runs at half of peak.
 - The block holds exactly 8,192 descriptors. With all of them in use,
@@ -176,8 +178,9 @@ Rates and limits:
   happens at rising edge *t*, ``deq_valid`` is high for that descriptor by
   edge *t* + 10 with ``deq_ready`` held high.
 - ``enq_ready`` is low during core reset and during initialization (2,048
-  cycles after ``core_rst_n`` is released), and while the link-operation FIFO
-  is above its watermark.
+  cycles after ``core_rst_n`` is released), while the link-operation FIFO is
+  above its watermark, and for a few cycles at a time when the queue-state
+  cache reaches its high-water mark.
 
 Credit requests and read data on ``creq_*``
 -------------------------------------------
@@ -232,12 +235,15 @@ as aged, and the next visit that still finds it set and aged sends the request
 again with the retry bit set. A grant clears both marks. So a lost grant is
 repeated after one to two scan passes: 8,192 to 16,384 cycles when the block
 is idle, and at most 1,048,576 cycles at peak load, where the scan gets one
-slot in 64. The scan waits while the ready FIFO is full, so these bounds
-count only the cycles in which it has room. The scheduler must treat a request as the present need of the
+slot in 64. A stretch with ``creq_ready`` low long enough to fill the request
+FIFO, or with link operations above their watermark, adds its own length to
+that bound. The scheduler must treat a request as the present need of the
 queue, replacing any earlier request for it, not as an addition.
 
 Requests and read data leave in the order in which they were made, through a
-16-entry FIFO. Releases 1.0 and 1.1 have one known exception, which release
+16-entry FIFO, and the answer of a read merged with a charge leaves right
+before the charge's request word, showing that charge in QUEUE_STATE and
+QUEUE_BALANCE. Releases 1.0 and 1.1 have one known exception, which release
 1.2 fixes: a read merged with a charge of the QUEUE_SELECT queue (see "Where
 requests meet"). While ``creq_ready`` is low nothing is dropped: once the FIFO
 holds more than 8 entries the block issues no further queue operation, so
@@ -343,10 +349,12 @@ Configuration and link cells
 
 Cells that give an operation enter a 16-entry link-operation FIFO in arrival
 order. Operations leave it in order, each in one issue slot of the state
-pipeline. Above 8 entries, link operations take every slot, and enqueues and
-dequeues wait. When the FIFO is full, a new operation is dropped and counted.
-Cells are also dropped and counted while the block initializes after a core
-reset.
+pipeline. Above 8 entries (the watermark), link operations take every slot,
+and enqueues and dequeues wait. Below the watermark a link operation waits for
+a slot that enqueues, dequeues and the scan leave free, so under full load it
+can wait until the FIFO passes its watermark. There is no other bound. When
+the FIFO is full, a new operation is dropped and counted. Cells are also
+dropped and counted while the block initializes after a core reset.
 
 Balances are 20-bit signed and saturate at -524,288 and 524,287. Each
 saturation is counted.
@@ -356,7 +364,8 @@ Registers
 
 Registers are 32 bits wide at 12-bit word addresses. A read of an unused
 address returns zero, and a write to it or to a read-only register does
-nothing. Counters are 16 bits, saturate at 65,535 and are cleared by a write
+nothing. Bits outside a register's fields read as zero, and writes to them are
+ignored. Counters are 16 bits, saturate at 65,535 and are cleared by a write
 of any value.
 
 .. list-table::
@@ -470,6 +479,10 @@ release 1.1, a read of LATE_GRANTS likewise counts every late grant among the
 cells before the read cell, and a write to it clears the count of every cell
 before the write and none after it. Every grant counts whatever the sign or
 size of its credit, a negative grant that takes back credit included.
+CRC_ERRORS, BAD_CELLS, LINK_DROPS, INIT_DROPS, DESKEW_RESTARTS and LOCK_LOSSES
+count when the link side sees the event, ahead of the link-operation FIFO, so
+a read or clear also covers events seen after its cell arrived, while it
+waited there.
 
 Where requests meet
 -------------------
@@ -500,9 +513,9 @@ Where requests meet
    * - Counter write (clear) in the cycle that the counter counts
      - The clear wins, and that one event is not counted.
    * - Ready FIFO full as a queue becomes eligible
-     - The queue stays unlisted and is counted. The scan lists it when room returns.
+     - The queue stays unlisted and is counted. The scan lists it at its next visit, within one scan pass, because the FIFO keeps places that only the scan fills. Releases 1.0 to 1.2 (known fault): the scan waits while the FIFO is at its room limit, so at full load the queue can wait three scan passes.
    * - Configuration read of any register (STATUS, the class registers, QUEUE_SELECT, the queue registers or a counter) whose update meets the charge of a descriptor of the QUEUE_SELECT queue, when that charge makes a request
-     - Release 1.2: both words are sent, in the same cycle order as any answer, the read data first and the request word right after it. The request's fields are those of the update with the charge applied. Releases 1.0 and 1.1 (known fault): the read data is sent and the request word is lost. The queue's request-outstanding flag is set all the same, so the request is sent again, with the retry bit, after one to two scan passes.
+     - Release 1.2: both words are sent, in the same cycle order as any answer, the read data first and the request word right after it. The request's fields are those of the update with the charge applied. A read of QUEUE_STATE or QUEUE_BALANCE gives the state with the charge applied (for QUEUE_STATE, the request flag already set). Releases 1.0 and 1.1 (known fault): the read data is sent and the request word is lost. The queue's request-outstanding flag is set all the same, so the request is sent again, with the retry bit, after one to two scan passes.
    * - The same read and charge, and requests of other queues made in the cycles around it
      - No other request can be made in the read's U cycle, because its U stage and its C stage both belong to the merged update. In release 1.2 the answer and the request are the only words of that cycle, and requests made in earlier cycles leave before them and those made in later cycles after them. Releases 1.0 and 1.1 lose the merged charge's request word as above.
    * - ``creq_ready`` low

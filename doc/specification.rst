@@ -64,9 +64,11 @@ Resets
 
 Each domain has its own active-low reset pin, asynchronous at the pin and
 synchronized by two flops in its domain. Flops take the synchronized reset
-synchronously, because the ASAP7 scan flops have no reset pin. ``test_mode``
-holds every synchronized reset inactive, so scan shift and capture never see
-the reset pins.
+synchronously, because the ASAP7 scan flops have no reset pin. The logic
+enters and leaves reset on the third rising edge of its own clock after the
+pin changes, one more if the change meets the synchronizer's setup window.
+``test_mode`` holds every synchronized reset inactive, so scan shift and
+capture never see the reset pins.
 
 Minimum length: every reset pin must stay low for at least 10 ns, eight cycles
 of the slowest clock. That covers two synchronizer cycles in the reset's own
@@ -91,8 +93,10 @@ to zero in one edge is never used while it crosses.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``enq_ready``, ``deq_valid`` and ``creq_valid`` are low during core reset and
-initialization, and lane words are ignored during that lane's reset.
-``pbuf_out`` keeps following ``pbuf_in``.
+initialization, and lane words are ignored during that lane's reset. A lane
+takes its words from the second ``rx_clkN`` edge after ``rx_rst_nN`` rises, and
+``enq_ready``, ``deq_valid`` and ``creq_valid`` fall at the third core_clk edge
+after ``core_rst_n`` falls. ``pbuf_out`` keeps following ``pbuf_in``.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -258,8 +262,9 @@ Operations
 
 After the update of ENQ, GRANT, RESUME and SCAN, and at a charge, the queue is
 pushed to the ready FIFO and marked listed if it is eligible, not listed, and
-the FIFO has room. If the FIFO is full it stays unlisted and LISTING_DEFERRED
-counts. The same updates test the request rule of the interface document.
+the FIFO has room. Otherwise it stays unlisted and LISTING_DEFERRED counts. A
+SCAN visit lists without room, into places that the FIFO keeps for the scan
+(Ready FIFO). The same updates test the request rule of the interface document.
 The backlog mode is updated at every update from the new depth and the class
 thresholds: it is set when the depth is at least ON, kept while the depth is
 above OFF, and cleared otherwise.
@@ -330,12 +335,14 @@ tail to its own slot (it found depth 0).
 
 Charge merge: when the C stage and the U stage work on the same queue in one
 cycle, they are merged into one result. The balance adds three inputs (the
-entry, the operation's credit and minus the length). The operation applies
-first and the charge after it, so a pause in the charge cycle keeps the queue
-from being relisted, and a scan visit ages only a request sent before the
-charge. The credit applies first, saturating, and the length is then taken off, saturating again. So a
-grant that saturates the balance in the cycle of a charge leaves 524,287
-minus the length, and the merged update counts one saturation.
+entry, the operation's credit and minus the length). Except for a read, the
+operation applies first and the charge after it, so a pause in the charge
+cycle keeps the queue from being relisted, and a scan visit ages only a
+request sent before the charge. A read answers with the merged result, the
+charge included. The credit applies first, saturating, and the length is then
+taken off, saturating again. So a grant that saturates the balance in the
+cycle of a charge leaves 524,287 minus the length, and the merged update
+counts one saturation.
 
 A DEQ pins its queue's entry until its charge, and the queue stays listed in
 that time, so the queue cannot be popped twice and its entry cannot retire
@@ -394,7 +401,10 @@ In priority order, each cycle gives its slot to:
    holds more than 8 entries,
 3. a link operation, while the link-operation FIFO holds more than 8,
 4. SCAN, in one odd cycle of every 64 (counted from the end of
-   initialization, which is cycle 0), if the ready FIFO has room,
+   initialization, which is cycle 0), while the ready FIFO has scan room.
+   When items 2 or 3 take that cycle or the FIFO has no scan room, one SCAN
+   is owed and takes the next odd cycle that can issue it. Any SCAN, item 7's
+   included, pays the owed one,
 5. ENQ in even cycles and DEQ in odd cycles (cycles counted from the end of
    initialization), if one is waiting and, for DEQ, the output buffer has
    room; a DEQ also takes an even cycle with no ENQ waiting when the odd cycle
@@ -475,7 +485,12 @@ push is registered at the FIFO's input, and a registered push into an empty
 FIFO is its head in the cycle it arrives, so the pop can follow in the next
 DEQ slot as before. The macro is under
 50% busy at peak. It reports room while it holds at most 508 ids, so every
-push already in flight fits.
+push already in flight fits, and scan room while it holds at most 510. Ordinary
+pushes need room, so they never fill the FIFO past 510, and the reserved SCAN
+slot is never held off by them. A SCAN visit pushes without room, and finds
+at most 511 ids at U, so the FIFO never holds more than 512. At full load the
+ordinary pushes refill every pop and hold the FIFO at its room limit, and the
+reserved SCAN slot still lists its queue.
 
 The event pulses for SATURATIONS and LISTING_DEFERRED are one bit, but U and
 C can both give one in a cycle. The second is owed and pulsed in a later
@@ -488,7 +503,15 @@ A 13-bit counter walks all queues. A SCAN visit of queue q does the
 following: if a request is outstanding and the queue is aged, the request is
 sent again with the retry bit and aged is cleared; if a request is outstanding
 and the queue is not aged, aged is set; if the queue is eligible and not
-listed, it is listed. So a deferred listing waits at most one scan pass.
+listed, it is listed. The reserved slot gives the scan one visit every 64
+cycles whatever the load, and a visit always lists. So a deferred listing is
+made within one scan pass, 524,288 cycles, and a lost grant's request is sent
+again within two, 1,048,576 cycles. These bounds hold in plain cycles while
+the block issues and the output drains. A stretch in which issue is held
+(the cache's high-water mark, the request FIFO above 8 entries) or link
+operations above the watermark take every slot keeps only one visit owed, so
+it lengthens the pass by about its own length, and ``deq_ready`` held low
+stops the FIFO's drain.
 
 Late grants (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -657,7 +680,8 @@ drops and counts about one operation in two.
 Latency
 -------
 
-For an empty queue with positive balance and nothing else in flight, with
+For an empty queue with positive balance and nothing else in flight, counted
+from the edge of the enqueue handshake as the interface document counts, with
 *e* the cycle in which the ENQ issues (1 or 2):
 
 .. list-table::
@@ -670,23 +694,25 @@ For an empty queue with positive balance and nothing else in flight, with
    * - *e* (1 or 2)
      - ENQ in I, in the first even cycle
    * - *e* + 1
-     - ENQ in U, queue pushed to the ready FIFO output stage
+     - ENQ in U, queue pushed to the ready FIFO
+   * - *e* + 2
+     - DEQ in I, in the cycle in which the pushed id is the FIFO's head. This even cycle is open to the DEQ because the odd cycle before it went to a scan visit.
    * - *e* + 3
-     - DEQ in I, the first odd cycle in which the pushed id can be popped
-   * - *e* + 4
      - DEQ in U, descriptor read starts
-   * - *e* + 5
+   * - *e* + 4
      - D
-   * - *e* + 6
+   * - *e* + 5
      - C, descriptor into the output buffer
-   * - *e* + 7
+   * - *e* + 6
      - ``deq_valid`` high
 
-So the latency is 8 or 9 cycles. A reserved SCAN slot in the way adds two,
-since the next slot of the right parity is two cycles on, which gives a worst
-case of 11. To keep the limit of 10, the SCAN reservation never takes an even
-cycle, and a DEQ that loses its odd cycle to SCAN may use the next even cycle
-if no ENQ is waiting. With that, the worst case is 10.
+So the latency is 7 or 8 cycles, within the limit of 10. A reserved SCAN slot
+in the way adds nothing. It only ever takes an odd cycle, the ENQ and the DEQ
+here both take even ones, and the odd cycle between them goes to a scan visit
+anyway, because the scan takes every slot that nothing else uses. Under other
+traffic, a DEQ that loses its odd cycle to the reserved SCAN slot takes the
+next even cycle if no ENQ takes it, one cycle later, and otherwise the next
+odd cycle, two cycles later.
 
 Memories
 --------
@@ -1169,15 +1195,21 @@ about 35 s, its six builds included.
 Two checks are too slow for the sign-off bench, whose runs mutants and gate
 simulation repeat many times:
 
-- ``make bench-relist`` runs relist_peak. It leaves eligible queues unlisted
-  behind a full ready FIFO and then runs traffic to 128 other queues at full
-  peak. Each unlisted queue must be served within one scan pass at one slot
-  in 64 (524,288 cycles) plus 1,024 cycles behind a full ready FIFO, and the
-  run prints ``FIGURE relist_wait_cycles``. The traffic uses few queues
-  because the scan waits while the ready FIFO is full, which the ports do not
-  show. On the release commit's RTL, 88 of 600 queues were left unlisted,
-  the traffic ran at 96.15% of peak, and the longest wait was 516,422
-  cycles against the bound of 525,312. The run takes about 47 s.
+- ``make r13-bench-relist`` runs relist_peak and retry_peak at full load.
+  Both grant 100,000 bytes to each of 600 queues and enqueue three empty
+  descriptors to each with ``deq_ready`` low, which leaves about 90 eligible
+  queues unlisted behind a full ready FIFO. Then ``deq_ready`` is held high
+  and ``enq_valid`` high with empty descriptors, each for a random queue
+  among those already served, so only the scan can list the others, and the
+  block runs at about 97% of peak. relist_peak requires every one of the 600
+  queues to send its first descriptor within 525,312 cycles of ``deq_ready``
+  rising (``FIGURE relist_wait_cycles``). retry_peak, one scan pass into the
+  same load, gives 64 queues spread over the scan order a descriptor and no
+  credit, and the bench's scheduler loses each of their grants. Each retry
+  must follow its lost request within 1,048,576 cycles (``FIGURE
+  retry_wait_cycles``). ``make r13-bench-relist-bad`` runs the same bench on
+  release 1.2's RTL, where both must fail. The two runs take about 25 s and
+  70 s.
 - ``make bench-gates`` runs smoke and latency on the final netlist
   (``GATE_NETLIST``, by default ``build/flow/12_final.v``) from three random
   starts (``+verilator+rand+reset+2``), with the kit's cell models renamed
@@ -1255,7 +1287,7 @@ uncertainty.
 
 Every figure that this document gives in core cycles stays as it is, since the
 grade's RTL behaves at its ports as release 1.2's does. That holds for the pipeline stages, the 24-cycle
-deskew hold, the 2,048 cycles of initialization, the latency of 8 to 10
+deskew hold, the 2,048 cycles of initialization, the latency of 7 or 8
 cycles, the scan slot of one in 64, and every FIFO depth and watermark. What
 changes is how long those cycles take, and the lane rates counted in core
 cycles. The sections below give each such figure at 1,111 ps beside its value
@@ -1408,7 +1440,11 @@ Rates, latency and scan times
 Peak is one enqueue and one dequeue per two cycles, so each rate is half the
 clock frequency, and the sustained and one-bank rates follow from it as under
 Rates. The relist bound is one scan pass at one slot in 64 plus 1,024 cycles
-behind a full ready FIFO (Verification). A scan pass takes 8,192 cycles when
+behind a full ready FIFO (Verification). The 1,024 cycles count one DEQ every
+other cycle. With an ENQ in every even cycle, the reserved slot leaves the DEQ
+31 odd cycles in 64, so 511 ids ahead take up to 1,055 cycles, and a queue
+deferred just after its visit in a pass without a free slot could wait
+525,343 cycles. A scan pass takes 8,192 cycles when
 the scan gets every slot, and a request whose grant was lost is sent again
 after one to two scan passes (Scan and Requests).
 
@@ -1432,9 +1468,9 @@ after one to two scan passes (Scan and Requests).
      - 212.5 million a second
      - 225 million a second
    * - latency, empty queue with positive balance
-     - 8 or 9, at worst 10
-     - 9.41 or 10.58 ns, at worst 11.76 ns
-     - 8.89 or 10.00 ns, at worst 11.11 ns
+     - 7 or 8 (limit 10)
+     - 8.23 or 9.41 ns (limit 11.76 ns)
+     - 7.78 or 8.89 ns (limit 11.11 ns)
    * - ``pbuf`` pass-through
      - 2
      - 2.35 ns
@@ -1713,7 +1749,13 @@ engineering change on release 1.1's routed layout in the same way, with
 1.1's patches applied first and 1.2's over them. The Sedge-IQM integration notes give how the change was laid
 out.
 Release 1.2 is also implemented as a second speed grade with core_clk at
-900 MHz (900 MHz grade, above).
+900 MHz (900 MHz grade, above). Release 1.3 differs from release 1.2 in the
+scan's reserved slot and the ready FIFO's places for it (Issue arbiter, Ready
+FIFO and Scan), which keep the relist and retry bounds at full load, and in
+the synchronizers, whose two stages have no cell between them (Crossings).
+It is implemented afresh from synthesis with 1.2's patches applied first and
+1.3's over them, on the block's flow scripts, and keeps 1.2's outline, pins
+and pin order.
 
 RTL freeze
 ----------
@@ -1739,3 +1781,11 @@ the grade alone. The ready FIFO's head valid flag and head select became
 registers, because on the grade's second route every failing path left the
 FIFO's counts through them (900 MHz grade, "Head registers in the ready
 FIFO"). The releases keep the head as it was.
+
+Release 1.3 makes two more, over release 1.2's sources. The reserved SCAN
+slot issues whatever ordinary listings leave in the ready FIFO, and the FIFO
+keeps places for the scan (Issue arbiter, Ready FIFO and Scan), because at
+full load the relisting run left queues unlisted for three scan passes. And
+``iqm_sync`` holds its first stage inverted, so that the first flop's QN
+drives the second flop's D pin with no inverter between them (Clock-domain
+crossings).
