@@ -630,3 +630,109 @@ one entry a DEQ at D keeps its pinned entry, so the arbiter stalls and no read
 can issue. A run of ``pressure.sed`` over the release 1.2 model gave 1,222,992
 states, the same as release 1.0's. The faults of ``make model-faults`` still
 change the release 1.2 model, but they were run on the released model only.
+
+
+Release 1.3 model
+-----------------
+
+Release 1.3 keeps places in the ready FIFO for the scan (Sedge-IQM
+specification, Ready FIFO and Scan). Ordinary pushes need room, at most 508
+ids held at the start of the cycle, so they never fill the FIFO past 510. The
+reserved SCAN slot issues only while the FIFO holds at most 510 ids, and its
+visit then lists an eligible unlisted queue whatever the FIFO holds at U. The
+release's copies of both models are release 1.2's with
+``release13/model.patch`` and ``release13/murphi.patch`` applied, and the
+released models stay as they are.
+
+The pipeline model's ready FIFO has one place that any push may fill
+(``FIFO_DEPTH``) and one above it that only a scan visit's push takes
+(``SCAN_PLACES``). A SCAN issues only while that second place is free, as the
+reserved slot waits for scan room. At U a scan visit, merged with a charge or
+not, pushes whatever the FIFO holds, while every other push and the relisting
+at a charge need a free place below it. A push beyond both places would stop
+the run on a range error.
+
+.. list-table:: Checks added
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - a scan visit leaves no eligible queue unlisted, merged with a charge or not
+     - the place kept for the scan is free whenever a visit has a queue to list, so a deferred listing waits for one scan visit and no longer for a pop
+
+The reference model (``model/iqm_model.py``) counts its limits in ids held
+before a push or a visit. An ordinary listing needs at most 508
+(``ROOM_LIMIT``). A scan visit takes place only while at most 510 are held
+(``SCAN_ROOM_LIMIT``) and then lists without a limit. Otherwise ``scan()``
+returns None and changes nothing, which stands for the owed visit, and a
+charge merged with a SCAN is then an error. The RTL tests scan room when the
+scan issues and lists at U, where the model tests and lists in one step. The
+model's pushes also come one at a time, so ordinary listings stop at 509 ids
+where the RTL's two pushes of one cycle can reach 510, and its FIFO holds at
+most 511 ids against the RTL's 512. LISTING_DEFERRED counts ordinary listings
+alone in both models. ``make r13-refmodel`` passes its 77 tests. Seven of the
+release's tests fail on release 1.2's model, given the two limits' names so
+that the tests import. Three fail because release 1.2's scan finds no room:
+the scan into a FIFO held at the room limit and the two runs at full load.
+Four fail on release 1.2's room of 512 ids before they reach the scan, among
+them the owed visit that lists after a pop and the merged scan that waits for
+scan room.
+
+``make r13-model`` builds the copy with ``make r13-src`` and runs the release
+1.3 pipeline model with ``check_model.sh``, which must end with no error and
+every cover reached. Results of one run (rumur 2025.02.02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``state_pipeline``, release 1.3 rule
+     - 2
+     - 1,462,284
+     - 14,330,702
+     - 283 s
+     - no error, all 20 covers reached
+
+The search ends after about 110 s, and rumur's liveness pass takes the rest.
+Two earlier runs, of a copy that differed from this one in a comment alone,
+took 265 s and 277 s. All three ran beside other jobs on the host, and the
+margin to the five-minute limit is under 10%, so a busier host can take the
+run past it. The covers are those of the release 1.2 model and one more, a
+scan visit's push into the place kept for the scan.
+
+Two broken copies were each run once with ``check_model.sh`` on one thread,
+with the covers disabled as ``make model-faults`` does. Neither is in a make
+target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Error
+     - States
+   * - a scan visit pushes only with room, alone or merged with a charge
+     - scan visit left an eligible queue unlisted
+     - 25,811
+   * - the merged update of a scan and a charge lists only with room, and the reference keeps the scan's rule
+     - merged update differs from update then charge
+     - 107,016
+
+The first counterexample enqueues to q0 and q1 and grants both. The grant of
+q0 lists it and fills the place for ordinary pushes, the grant of q1 finds no
+room, and the next scan visit of q1 leaves it unlisted.
+
+The model leaves out the following:
+
+- The issue arbiter. The SCAN rule may fire in any cycle while the scan's
+  place is free, so the owed slot, its odd cycles and the scans in idle
+  slots, which wait for room, are not modelled. Their runs are a subset of
+  the model's.
+- A scan visit that finds the FIFO full. With two queues a full FIFO holds
+  both of them, and a scan has nothing to list. The bound of 511 ids at a
+  visit's U rests on the specification's count (Ready FIFO), which neither
+  model checks.
