@@ -4,7 +4,8 @@
 # routed again
 
 set ::clock_tree_built 1
-set stage_input 10_route
+set stage_input $::env(ECO_INPUT)
+set stage_output $::env(ECO_OUTPUT)
 source flow/load.tcl
 
 set block [ord::get_db_block]
@@ -18,8 +19,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # that the repair changes from placement.
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef -corner slow $flow_out/reports/11_eco_before.spef
-read_spef -corner fast $flow_out/reports/11_eco_before.spef
+read_spef -corner slow $flow_out/reports/${stage_output}_before.spef
+read_spef -corner fast $flow_out/reports/${stage_output}_before.spef
 source flow/timing_report.tcl
 set setup_slack [get_property [lindex [find_timing_paths -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
 set hold_slack [get_property [lindex [find_timing_paths -corner fast -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
@@ -28,7 +29,7 @@ puts [format "eco: worst setup %.1f ps at the slow corner, worst hold %.1f ps at
 set met [expr {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)}]
 if {$met || !$::env(ECO_REPAIR)} {
   puts [expr {$met ? "eco: nothing to repair" : "eco: repair is off, the routed design passes unchanged"}]
-  file copy -force $flow_out/10_route.odb $flow_out/11_eco.odb
+  file copy -force $flow_out/$stage_input.odb $flow_out/$stage_output.odb
   exit
 }
 
@@ -116,8 +117,8 @@ foreach net [$block getNets] {
 # across that line, stop the router when it routes that worker again
 # (DRT-1231; flow/eco_split_pins.py says how). Those nets are routed again
 # from their global routes.
-set split_list $flow_out/reports/11_eco_split_pins.txt
-puts [exec openroad -python -no_init flow/eco_split_pins.py $flow_out/10_route.odb $split_list 2>@1]
+set split_list $flow_out/reports/${stage_output}_split_pins.txt
+puts [exec openroad -python -no_init flow/eco_split_pins.py $flow_out/$stage_input.odb $split_list 2>@1]
 if {![file isfile $split_list]} {
   error "eco: flow/eco_split_pins.py wrote no list"
 }
@@ -141,12 +142,12 @@ close $list_file
 puts "eco: [dict size $touched] cells new, resized or moved; wires removed: $by_repair nets by the repair, $rerouted nets whose pins moved, $split nets split on a gcell line inside a pin"
 if {![dict size $touched]} {
   puts "eco: the repair changed nothing, the routed design passes unchanged"
-  file copy -force $flow_out/10_route.odb $flow_out/11_eco.odb
+  file copy -force $flow_out/$stage_input.odb $flow_out/$stage_output.odb
   exit
 }
 
 global_route -end_incremental
-detailed_route -output_drc $flow_out/reports/11_eco_drc.rpt \
+detailed_route -output_drc $flow_out/reports/${stage_output}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
@@ -154,4 +155,4 @@ if {![design_is_routed]} {
 
 # Supplies of the cells that this stage added
 global_connect
-write_db $flow_out/11_eco.odb
+write_db $flow_out/$stage_output.odb

@@ -2,7 +2,7 @@
 # both corners
 
 set ::clock_tree_built 1
-set stage_input 11_eco
+set stage_input 11_eco2
 source flow/load.tcl
 
 set block [ord::get_db_block]
@@ -11,6 +11,22 @@ set block [ord::get_db_block]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
+
+# SPEF names a net's inner nodes net:N and an instance's pins inst:pin, so a
+# net that has an instance's name loses its inner nodes when the SPEF is read
+# (STA-1652). The stitch names each synchronizer's scan-link net after its
+# buffer, so such a net takes a suffix here.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {![$net rename "${name}_net"]} {
+      error "final: net $name cannot take the name ${name}_net"
+    }
+    incr renamed
+  }
+}
+puts "final: $renamed nets named like an instance renamed"
 write_db $flow_out/12_final.odb
 
 write_def $flow_out/12_final.def

@@ -25,7 +25,7 @@ cts: $(FLOW_OUT)/7_cts.odb
 repair: $(FLOW_OUT)/8_repair.odb
 grt: $(FLOW_OUT)/9_grt.odb
 route: $(FLOW_OUT)/10_route.odb
-eco: $(FLOW_OUT)/11_eco.odb
+eco: $(FLOW_OUT)/11_eco2.odb
 final: $(FLOW_OUT)/12_final.odb
 gds: $(FLOW_OUT)/12_final.gds
 
@@ -68,10 +68,18 @@ $(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_grt.odb flow/route.tcl
 	$(FLOW_STAGE) STAGE=10_route SCRIPT=flow/route.tcl
 
 $(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_split_pins.py $(FLOW_SDC_func)
-	$(FLOW_STAGE) STAGE=11_eco_extract SCRIPT=flow/eco_extract.tcl
-	$(FLOW_STAGE) STAGE=11_eco SCRIPT=flow/eco.tcl
+	$(FLOW_STAGE) STAGE=11_eco_extract SCRIPT=flow/eco_extract.tcl ECO_INPUT=10_route ECO_OUTPUT=11_eco
+	$(FLOW_STAGE) STAGE=11_eco SCRIPT=flow/eco.tcl ECO_INPUT=10_route ECO_OUTPUT=11_eco
 
-$(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/11_eco.odb flow/final.tcl $(FLOW_SDC_func)
+# The first pass judges the nets that it changes on placement estimates, and
+# the route after it took back 24 ps on release 1.3's development run, so a
+# second pass repairs what that route left, on a fresh extraction. A pass
+# with nothing to repair passes its input on unchanged.
+$(FLOW_OUT)/11_eco2.odb: $(FLOW_OUT)/11_eco.odb
+	$(FLOW_STAGE) STAGE=11_eco2_extract SCRIPT=flow/eco_extract.tcl ECO_INPUT=11_eco ECO_OUTPUT=11_eco2
+	$(FLOW_STAGE) STAGE=11_eco2 SCRIPT=flow/eco.tcl ECO_INPUT=11_eco ECO_OUTPUT=11_eco2
+
+$(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/11_eco2.odb flow/final.tcl $(FLOW_SDC_func)
 	$(FLOW_STAGE) STAGE=12_final SCRIPT=flow/final.tcl
 
 $(FLOW_OUT)/12_final.gds: $(FLOW_OUT)/12_final.odb

@@ -9,6 +9,8 @@ export FLOW_OUT
 export STAGE
 export VIEW_CORNER
 export PICTURE_STAGE
+export ECO_INPUT
+export ECO_OUTPUT
 
 .PHONY: stage picture
 stage:

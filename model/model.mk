@@ -9,9 +9,10 @@ export MODEL_THREADS MODEL_TIMEOUT
 
 .PHONY: model model-faults
 
-# Each run must end clean within MODEL_TIMEOUT seconds, and release 1.2's
-# pipeline model must find the lost request word under release 1.1's rule
-model: $(MODEL_BUILD)/state_pipeline_pressure.m eco12-model eco12-model-l1
+# Each run must end clean within MODEL_TIMEOUT seconds, release 1.2's
+# pipeline model must find the lost request word under release 1.1's rule,
+# and release 1.3's pipeline model runs its scan rule
+model: $(MODEL_BUILD)/state_pipeline_pressure.m eco12-model eco12-model-l1 r13-model
 	sh $(MODEL_SOURCE)/check_model.sh $(MODEL_SOURCE)/queue_messages.m $(MODEL_BUILD)
 	sh $(MODEL_SOURCE)/check_model.sh $(MODEL_SOURCE)/state_pipeline.m $(MODEL_BUILD)
 	sh $(MODEL_SOURCE)/check_model.sh $(MODEL_BUILD)/state_pipeline_pressure.m $(MODEL_BUILD)

@@ -32,6 +32,16 @@ The 900 MHz grade's scripts in ``grade900/`` run release 1.0's flow scripts
 with parameters, on release 1.2's patched sources and the grade's own
 constraints.
 
+Release 1.3 is built from synthesis. Its patches in ``release13/`` apply over
+1.2's in a copy under ``build/r13/src``, and ``make`` and ``make signoff``
+build it with the block's flow scripts, whose scan stitch and clock tree it
+changes (a synchronizer's scan link through a buffer of its own, its stage net
+don't touch, both stages on one leaf). Since then ``make signoff`` no longer
+runs release 1.0's flow and the ECO scripts of 1.1 and 1.2, and CI no longer
+runs the function checks of releases 1.0 to 1.2 or the grade's compares. The
+scripts stay in the tree. ``make signoff`` at 16ca45e rebuilds releases 1.0
+to 1.2 exactly, and ``make signoff-900`` at 8929c03 builds the grade.
+
 Release 1.0
 -----------
 
