@@ -10,9 +10,10 @@ edge, and the descriptor ports on the east edge. What the ports carry is given
 in the Sedge-IQM interface document, and how the block works in the Sedge-IQM
 specification.
 
-The block is signed off at release 1.0. Every figure below names the run
-that made it.
-Today this is the release run, ``make signoff`` from a clean checkout of
+Releases 1.0 to 1.2 are signed off, and release 1.3 is the current one
+(signed off at the release bars on its development run's database). Its section below gives what changes for the chip and the
+figures of its run. Every figure names the run that made it. In the sections
+before "Release 1.1" this is release 1.0's release run, ``make signoff`` from a clean checkout of
 commit f72bbb5 into an empty build folder (``FLOW_OUT=build/flow``). The
 checkout was moved to commit 04823f7 before the ECO stage, and only the ECO
 stage's scripts differ between the two commits. The figures come from its
@@ -805,6 +806,50 @@ routed 604 nets again. Setup at SS is +8.5 ps and hold at FF +5.9 ps, and
 31 checks passed and antenna, levels and faults not applicable. The scan
 chains, the abstract LEF and the pin order are release 1.1's.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the scan's reserved slot at full load and leaves no cell
+between the two stages of any synchronizer (Sedge-IQM specification, Issue
+arbiter, Ready FIFO, Scan and Crossings). It was built afresh from synthesis,
+with the outline, pin placement and pin order of releases 1.0 to 1.2. The
+abstract's outline and pins equal release 1.2's shape for shape (``make
+r13-pins`` compares them with a copy taken from 1.2's release run), and its
+``pin_order.cfg`` is the same file. The power grid, the port budgets, the
+clocks and the crossings' 0.9 ns bounds are as before. The netlist, timing
+models, SPEF, GDS and scan chains are new.
+
+What changes at the ports:
+
+- A queue that could not be listed while the ready FIFO was full is now
+  listed by the scan within one scan pass at full load, and a lost grant's
+  request is sent again within two, in plain cycles (interface document,
+  "Credit requests and read data on creq_*"). In releases 1.0 to 1.2 both
+  could take about three times as long at full load (erratum S6).
+- The reserved slot now always goes to the scan, so at full load the block
+  runs slightly below release 1.2: the sustained workload gives
+  95.00% of peak against 95.14%, and the relisting traffic 96.89%
+  against 97.98%. Latency is 7 or 8 cycles, as before.
+- LISTING_DEFERRED counts only the ordinary listings that find the FIFO
+  full, since a scan visit always lists.
+
+Synchronizer MTBF. The first stage of each synchronizer now drives its
+second stage's D pin with no cell between them, and both stages hang on one
+clock leaf (``make r13-sync-stages`` checks all 65 bits). With the
+specification's assumed tau of 25 ps and T0 of 50 ps, and each bit's
+settling time from the final database's own timing at SS, the four
+write-pointer buses of the block give 1,670 years at 850 MHz and the
+four read-pointer buses 23,900 years (specification, Crossings, for
+each bit). A chip with eight such blocks divides the first figure by eight, to 209
+years.
+
+In release 1.3's development run (runs record, "Release 1.3"), setup at SS
+is +3.5 ps and hold at FF +1.4 ps on the final extraction, the static drop is
+1.61% on VDD and 2.68% on VSS, the power at TT is 178.6 mW, core_clk's skew
+and insertion delay are 46.4 ps and 337.5 ps at SS, and the scan chains flush
+in 579 shifts. ``signoff run signoff/sedge_iqm_1_3.toml --release`` on its
+final database gives SIGNOFF PASS with 30 checks passed and frozen, antenna, levels and faults not applicable.
+
 900 MHz grade
 -------------
 
@@ -977,9 +1022,9 @@ Known limits of the views and the block:
 - The sign-off's DRC ran its deck on 250 of the die's 1,247 windows, and it
   does not judge the 232,174 markers that lie in the 18 rules that stock
   blocks also break.
-- Inside the block, relisting at full peak is shown by ``make bench-relist``,
-  outside the sign-off bench, because one scan pass takes about 524,000
-  cycles.
+- Inside the block, relisting and the retry of a lost grant at full peak
+  are shown by ``make r13-bench-relist`` (release 1.3), outside the sign-off
+  bench, because one scan pass takes about 524,000 cycles.
 
 Refreshing the figures
 ----------------------

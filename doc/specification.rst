@@ -59,6 +59,113 @@ with its hold check removed. Gray buses must also arrive with a bit-to-bit
 spread under 100 ps, so that a captured value is never more than one step
 from a true one.
 
+The first stage of an ``iqm_sync`` can go metastable, and it has the rest of
+the receiving clock's period to settle before the second stage samples it.
+The first stage holds its input inverted, because the library's flops have an
+inverting output alone. Its QN then drives the second stage's D pin directly,
+with no cell between them. The scan stitch keeps the first stage right
+before its second stage, but links it to the second stage's SI through a
+buffer of its own, which takes any hold delay that shift needs, and the net
+from QN to D is marked don't touch, so that no repair adds a cell on it.
+After the tree is built, a first stage that hangs on another leaf than its
+second stage joins its second stage's leaf. The settling time is then the
+period less the first stage's clock-to-output delay, the wire between the
+stages and the second stage's setup time.
+
+The MTBF estimate uses MTBF = exp(t / tau) / (T0 x f_clock x f_data), with t
+the settling time. The kit gives no metastability data, so tau = 25 ps and
+T0 = 50 ps are assumptions, chosen on the pessimistic side for a 7 nm flop at
+0.63 V. Gray bit k of a pointer changes at the pointer's rate over 2^(k+1)
+(bit 5 as bit 4). A write pointer moves at most once a lane word, 805.74
+million times a second with 100 ppm, and a read pointer at most once a core
+cycle. The table gives each bit's settling time from release 1.3's final
+database at SS, without derates or uncertainty (``make r13-sync-stages`` on release 1.3's development run, commit 618fd6b).
+
+.. list-table:: Settling time of each bit at SS (ps) and MTBF at 850 MHz
+   :header-rows: 1
+
+   * - Bus
+     - bit 0
+     - bit 1
+     - bit 2
+     - bit 3
+     - bit 4
+     - bit 5
+     - MTBF, years
+   * - lane 0 write pointer, into ``core_clk``
+     - 1,082.9
+     - 1,084.0
+     - 1,083.7
+     - 1,083.8
+     - 1,083.9
+     - 1,083.0
+     - 6,110
+   * - lane 1 write pointer, into ``core_clk``
+     - 1,086.9
+     - 1,086.4
+     - 1,087.0
+     - 1,087.1
+     - 1,085.5
+     - 1,083.7
+     - 6,970
+   * - lane 2 write pointer, into ``core_clk``
+     - 1,086.9
+     - 1,081.4
+     - 1,087.8
+     - 1,087.7
+     - 1,081.6
+     - 1,083.5
+     - 6,600
+   * - lane 3 write pointer, into ``core_clk``
+     - 1,087.6
+     - 1,087.2
+     - 1,087.3
+     - 1,087.4
+     - 1,087.5
+     - 1,087.6
+     - 7,200
+   * - lane 0 read pointer, into ``rx_clk0``
+     - 1,152.2
+     - 1,151.6
+     - 1,153.1
+     - 1,152.2
+     - 1,152.8
+     - 1,151.2
+     - 95,700
+   * - lane 1 read pointer, into ``rx_clk1``
+     - 1,152.1
+     - 1,152.9
+     - 1,152.4
+     - 1,151.3
+     - 1,153.4
+     - 1,151.2
+     - 96,300
+   * - lane 2 read pointer, into ``rx_clk2``
+     - 1,152.3
+     - 1,153.1
+     - 1,153.1
+     - 1,149.2
+     - 1,152.0
+     - 1,151.5
+     - 96,500
+   * - lane 3 read pointer, into ``rx_clk3``
+     - 1,152.5
+     - 1,152.5
+     - 1,151.4
+     - 1,143.6
+     - 1,152.4
+     - 1,152.7
+     - 94,100
+
+All four write-pointer buses together give 1,670 years at 850 MHz, and all
+four read-pointer buses 23,900 years. The write-pointer bits settle in
+1,081.4 to 1,087.8 ps, about 12 ps more than release 1.2's best bits, whose
+inverter is gone. The lock flags and reset status settle in 1,055.3 to
+1,153.2 ps and change rarely, so they get no MTBF. Lane 0's lock flag is the
+least, because placement put its first stage farther from its second stage
+than the others. The figures rest on tau. Each 25 ps less settling time
+divides them by e.
+
 Resets
 ------
 

@@ -581,3 +581,23 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router; sign-off DRC passed
      - 9,060 of cells, the sign-off's count
      - ``grade900.rst``
+   * - release 1.3, first form of the RTL change (the reserved SCAN issuing at any fill), stopped at global routing when the review's R1 changed the RTL
+     - 36a2ed7's flow scripts, RTL of the first form
+     - global route and repair
+     - +10.1
+     - 0
+     - +10.1 at FF
+     - 0
+     - not run
+     - not read
+     - ``release_1_3.rst``
+   * - release 1.3, development run, two ECO passes, whole ``signoff run`` with ``--record`` and then ``--release``, and the own checks
+     - 36a2ed7 to the first ECO pass, 618fd6b after it
+     - GDS, views, whole ``signoff run`` (``sedge_iqm_1_3``)
+     - +3.5 (final stage's own report)
+     - 0
+     - +1.4 at FF
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 8,931 of cells, the sign-off's count
+     - ``release_1_3.rst``

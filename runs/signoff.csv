@@ -33,6 +33,23 @@ sedge_iqm_1_2,setup_slack_ns,0.008532
 sedge_iqm_1_2,synth_cells,50190
 sedge_iqm_1_2,timed_endpoints,38296
 sedge_iqm_1_2,wire_length_um,671345
+sedge_iqm_1_3,bench_latency_cycles,8
+sedge_iqm_1_3,bench_one_bank_throughput_pct,63.83
+sedge_iqm_1_3,bench_throughput_pct,95
+sedge_iqm_1_3,cell_area_um2,8931.07
+sedge_iqm_1_3,core_area_um2,116159
+sedge_iqm_1_3,die_area_um2,119185
+sedge_iqm_1_3,die_aspect,1.5
+sedge_iqm_1_3,excepted_endpoints,244
+sedge_iqm_1_3,exceptions,22
+sedge_iqm_1_3,hold_slack_ns,0.001443
+sedge_iqm_1_3,max_delays_ns,0.9
+sedge_iqm_1_3,period_ns,1.176
+sedge_iqm_1_3,power_mw,178.565
+sedge_iqm_1_3,setup_slack_ns,0.003492
+sedge_iqm_1_3,synth_cells,50229
+sedge_iqm_1_3,timed_endpoints,38304
+sedge_iqm_1_3,wire_length_um,655427
 sedge_iqm_eco,bench_latency_cycles,8
 sedge_iqm_eco,bench_one_bank_throughput_pct,63.8
 sedge_iqm_eco,bench_throughput_pct,95.14
