@@ -67,17 +67,20 @@ $(FLOW_OUT)/9_grt.odb: $(FLOW_OUT)/8_repair.odb flow/grt.tcl flow/clock_balance.
 $(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_grt.odb flow/route.tcl
 	$(FLOW_STAGE) STAGE=10_route SCRIPT=flow/route.tcl
 
-$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_split_pins.py $(FLOW_SDC_func)
-	$(FLOW_STAGE) STAGE=11_eco_extract SCRIPT=flow/eco_extract.tcl ECO_INPUT=10_route ECO_OUTPUT=11_eco
-	$(FLOW_STAGE) STAGE=11_eco SCRIPT=flow/eco.tcl ECO_INPUT=10_route ECO_OUTPUT=11_eco
+# ECO pass: extraction, then repair and route, from one stage to the next
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_split_pins.py $(FLOW_SDC_func)
+eco_pass = $(FLOW_STAGE) STAGE=$(2)_extract SCRIPT=flow/eco_extract.tcl ECO_INPUT=$(1) ECO_OUTPUT=$(2) && \
+	$(FLOW_STAGE) STAGE=$(2) SCRIPT=flow/eco.tcl ECO_INPUT=$(1) ECO_OUTPUT=$(2)
+
+$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb $(ECO_SCRIPTS)
+	$(call eco_pass,10_route,11_eco)
 
 # The first pass judges the nets that it changes on placement estimates, and
 # the route after it took back 24 ps on release 1.3's development run, so a
 # second pass repairs what that route left, on a fresh extraction. A pass
 # with nothing to repair passes its input on unchanged.
-$(FLOW_OUT)/11_eco2.odb: $(FLOW_OUT)/11_eco.odb
-	$(FLOW_STAGE) STAGE=11_eco2_extract SCRIPT=flow/eco_extract.tcl ECO_INPUT=11_eco ECO_OUTPUT=11_eco2
-	$(FLOW_STAGE) STAGE=11_eco2 SCRIPT=flow/eco.tcl ECO_INPUT=11_eco ECO_OUTPUT=11_eco2
+$(FLOW_OUT)/11_eco2.odb: $(FLOW_OUT)/11_eco.odb $(ECO_SCRIPTS)
+	$(call eco_pass,11_eco,11_eco2)
 
 $(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/11_eco2.odb flow/final.tcl $(FLOW_SDC_func)
 	$(FLOW_STAGE) STAGE=12_final SCRIPT=flow/final.tcl
