@@ -64,9 +64,10 @@ ifneq ($(FLOW_OUT),$(ECO_FLOW))
 
 # Synthesis of the patched RTL with the release's settings. The result is
 # copied only when the netlist changed, so that later stages rerun only then.
+# ORFS runs serially, for the reason given at FLOW_ORFS in flow/flow.mk.
 $(ECO_FLOW)/1_synth.odb: $(ECO_OUT)/design.json flow/config.mk flow/synth_arrays.tcl
 	mkdir -p $(ECO_FLOW)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(ECO_ORFS_HOME) NUM_CORES=$(FLOW_THREADS) \
 		FLOW_VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" synth
 	if ! cmp -s $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_FLOW)/1_synth.v || [ ! -f $@ ]; then \

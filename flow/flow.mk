@@ -9,7 +9,11 @@ FLOW_SDC_shift := constraints/shift.sdc
 FLOW_THREADS := 8
 FLOW_ORFS_HOME = $(abspath $(FLOW_OUT))/orfs
 FLOW_ORFS_RESULTS = $(FLOW_ORFS_HOME)/results/asap7/sedge_iqm/base
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially: its rule for 1_2_yosys.v and 1_2_yosys.sdc names two
+# targets of one recipe, so a parallel make (CI's -j 6 reaches here through
+# the job server) starts two synthesis runs into one results folder, and one
+# reads the mem.json that the other is writing.
+FLOW_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ORFS_HOME) NUM_CORES=$(FLOW_THREADS)
 FLOW_STAGE = $(MAKE) --no-print-directory -f flow/stage.mk FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS)
 
