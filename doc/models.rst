@@ -11,7 +11,8 @@ and ready FIFO. Both are explored completely by rumur at the smallest size at
 which operations on one queue collide.
 
 ``make model`` generates each verifier with rumur, compiles it with
-``gcc -std=c11 -O2 -mcx16``, runs it on two threads, and fails on any error, on
+``gcc -std=c11 -O2 -mcx16``, runs it on two threads (release 1.3's pipeline
+model on four), and fails on any error, on
 a cover that is never reached, or on a run longer than five minutes. The
 pipeline model runs twice, at its own size and in a cache-pressure
 configuration that ``model/murphi/pressure.sed`` derives from it (generated
@@ -680,7 +681,10 @@ scan room.
 
 ``make r13-model`` builds the copy with ``make r13-src`` and runs the release
 1.3 pipeline model with ``check_model.sh``, which must end with no error and
-every cover reached. Results of one run (rumur 2025.02.02):
+every cover reached, at four threads (``R13_MODEL_THREADS`` in
+``release13/model.mk``), since its state space is the largest. Results of two
+runs (rumur 2025.02.02), the first at the two threads that the target used
+before:
 
 .. list-table::
    :header-rows: 1
@@ -697,12 +701,19 @@ every cover reached. Results of one run (rumur 2025.02.02):
      - 14,330,702
      - 283 s
      - no error, all 20 covers reached
+   * - ``state_pipeline``, release 1.3 rule
+     - 4
+     - 1,462,284
+     - 14,330,702
+     - 189 s
+     - no error, all 20 covers reached
 
 The search ends after about 110 s, and rumur's liveness pass takes the rest.
 Two earlier runs, of a copy that differed from this one in a comment alone,
-took 265 s and 277 s. All three ran beside other jobs on the host, and the
-margin to the five-minute limit is under 10%, so a busier host can take the
-run past it. The covers are those of the release 1.2 model and one more, a
+took 265 s and 277 s at two threads. All of them ran beside other jobs on
+the host (the four-thread run beside a placement of 8 threads). At two threads
+the margin to the five-minute limit was under 10%, so a busier host could
+take the run past it; at four it is 111 s. The covers are those of the release 1.2 model and one more, a
 scan visit's push into the place kept for the scan.
 
 Two broken copies were each run once with ``check_model.sh`` on one thread,

@@ -173,7 +173,7 @@ Known limits, not failures of any check, each explained in `runs/history.rst` or
 - Release 1.3 runs the sustained workload at 95.00% of peak against 1.2's 95.14%, since the reserved slot now always goes to the scan.
 - The stitch names each synchronizer's scan-link net after its buffer, so the ECO passes read those 65 nets without their inner nodes, and the final stage renames them before the extraction that sign-off reads. The stitch is the right place to name them, which takes a new run from global placement.
 - The lock-flag synchronizers of lanes 0 and 3 settle up to 48 ps less than the other bits, since placement does not hold a first stage beside its second stage (R4).
-- Release 1.3's pipeline model runs in about 283 s, close to the five-minute limit of `make model`, and neither model has the issue arbiter, so the owed scan slot is checked by the bench and the review's harness only.
+- Release 1.3's pipeline model takes 189 s at four threads (283 s at two), against the five-minute limit of `make model`, and neither model has the issue arbiter, so the owed scan slot is checked by the bench and the review's harness only.
 - Releases 1.0 and 1.1 lose a request word when a configuration read merges with a charge of the QUEUE_SELECT queue (L1), which 1.2 fixes.
 - Release 1.2's request-word probe runs on the RTL only, and its pipeline model collapses the request generator's stages into one.
 - Two mutants of 1.2's steer are out of reach of the block's ports and caught only by the request generator's unit test, and nothing in the block asserts that lane 1 is free at a steer (L8 to L10).
