@@ -132,7 +132,7 @@ check under Icarus, the relisting and retry runs at full peak and their bad
 input on release 1.2's RTL (`make r13-bench-relist r13-bench-relist-bad`,
 about 5 minutes together), and the flow through global placement with the
 floorplan and scan check on the placed database, its bad input, and `signoff
-run --early` on it. A local `.ci/run` in a clean clone at fbbc11b, with an empty HOME, passed in 1,468 s beside a detailed route of 8 threads; CI's own time for this change is not known yet (the landing before it passed in 1,328 s).
+run --early` on it. CI failed on 3b5d8db after 371 s, since two ORFS synthesis runs raced in one results folder under its parallel make; ORFS now runs with `-j 1` (`flow/flow.mk`). A local `.ci/run` in a clean clone at 082d72f, with an empty HOME, then passed in 1,476 s beside the release run's synthesis and placement of 8 threads (the landing before 1.3's passed CI in 1,328 s).
 
 `make signoff` builds release 1.3 from a clean checkout: synthesis of the
 patched copy to GDS and the hand-off views, the whole `signoff run
