@@ -8,6 +8,71 @@ Scan and Crossings). Its patches in ``release13/`` apply over 1.2's in
 ``build/r13/src``, and the block's flow scripts lay it out in
 ``build/r13/flow``.
 
+Release run
+-----------
+
+Run: one ``make signoff`` in a clean clone at commit 082d72f, with an empty
+build folder and 8 threads, started at 19:52 UTC and ended with exit status 0
+at 00:38 UTC the next day (4 h 47 min). The clone's build folder lay inside
+the clone. For its first 25 minutes, a local ``.ci/run`` in another clean
+clone ran beside it.
+
+It built release 1.3 from synthesis to the hand-off views and ran ``signoff
+run signoff/sedge_iqm_1_3.toml --release`` and ``make signoff-1.3-checks``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 466 s
+   PASS  gatesim      24 of 24 items passed, 961 s
+   PASS  drc          3 of 3 items passed, 1649 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sedge_iqm_1_3: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock is not applicable in the clone, which has no locked files beside
+it to compare; ``signoff lock`` in the working checkout gave ``LOCK PASS``
+(0 of 44 locked files missing or changed). Every own check passed and every
+bad input failed as it must, with the figures of the development run's
+checks below. ``runs/release_1_3/release_run.txt`` holds the verdict lines
+of the sign-off run and of the own checks, copied from the run's output.
+
+Each database that the run made, from ``1_synth.odb`` to ``12_final.odb``
+with both ECO passes, is equal byte for byte to the development run's, but
+for the global route's (``9_grt.odb``), which differs in 180 bytes of 90.6 MB
+while its DEF, its route guides (in order) and its log are equal; the
+detailed route that read it gave the same database. The
+synthesized netlist differs only in its ``src`` attributes, which name the
+sources' paths; the final SPEF and the views' SPEF files only in their
+``*DATE`` line; the GDS in its time stamps, and KLayout's layout compare finds
+the two GDS files equal (208 cells). The LEF, Liberty, netlist, SDC, pin
+order and Gray-bus report are equal byte for byte. Of the 119 figures of the
+sign-off report, only the RTL simulation's time differs (4.05 s against
+3.87 s). Every figure of release 1.3 below is thus the release run's as
+well.
+
+.. list-table:: Release run, the time at which each stage's database was written (UTC)
+   :header-rows: 1
+
+   * - Stage
+     - Written
+   * - synthesis
+     - 19:54
+   * - floorplan, power grid, scan
+     - 19:55, 20:00, 20:01
+   * - global placement and stitch, placement
+     - 20:13, 20:15
+   * - tree, repair
+     - 20:17, 20:26
+   * - global route and repair
+     - 20:49
+   * - detailed route
+     - 21:52
+   * - first ECO pass
+     - 23:07
+   * - second ECO pass, final
+     - 23:58, 23:59
+   * - views, sign-off and own checks
+     - done at 00:38
+
 Development run
 ---------------
 
@@ -146,7 +211,6 @@ all passed, and each bad input failed as it must:
 
 The checks' reports of the development run are in ``runs/release_1_3/``: ``sync_stages.txt`` (every synchronizer bit), ``clock_tree.txt``, ``gray_bus_summary.txt`` and ``final_setup.txt`` (the final stage's slack by clock group).
 
-Not run: a release run of ``make signoff`` from a clean
-clone, and the Murphi models beside the flow (``make r13-model`` ran on the
-same copy at 283 s).
+Not run in either run: the Murphi models (``make r13-model`` ran on the
+same copy, 283 s at two threads and 189 s at four).
 

@@ -601,3 +601,13 @@ global routing until the final row, which reads the extracted SPEF.
      - 0 from the router; sign-off DRC passed
      - 8,931 of cells, the sign-off's count
      - ``release_1_3.rst``
+   * - release 1.3, release run, one ``make signoff`` in a clean clone, 8 threads, 4 h 47 min, exit status 0
+     - 082d72f
+     - GDS, views, whole ``signoff run --release`` (``sedge_iqm_1_3``, PASS) and the own checks
+     - +3.5 (the sign-off's; every database equal to the development run's)
+     - 0
+     - +1.4 at FF
+     - 0
+     - 0 from the router; sign-off DRC passed
+     - 8,931 of cells, the sign-off's count
+     - ``release_1_3.rst``

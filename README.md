@@ -12,8 +12,8 @@ afresh from synthesis with the outline, pins and pin order of releases 1.0 to
 
 <img src="runs/layout_1_3.png" width="360" alt="Release 1.3 routed layout">
 
-The picture is release 1.3's final layout, made by its development run
-(`runs/release_1_3.rst`). The other pictures in `runs/` are `layout.png`,
+The picture is release 1.3's final layout, made by its development run, whose
+final database the release run made again byte for byte (`runs/release_1_3.rst`). The other pictures in `runs/` are `layout.png`,
 `layout_1_1.png`, `layout_1_2.png`, `eco_cells.png`, `eco12_cells.png`,
 `placement_units.png` and `fifth_placement_units.png`, each described with
 its run in `runs/history.rst`, and the 900 MHz grade's `layout_900.png` and
@@ -21,14 +21,14 @@ its run in `runs/history.rst`, and the 900 MHz grade's `layout_900.png` and
 
 ## Releases
 
-Each release is named by the commit of its release run, and no tag names it. Release 1.3 has no release run yet and is named by the commit of its development run's flow.
+Each release is named by the commit of its release run, and no tag names it.
 
 | Release | Commit | What changed | Built by |
 |---|---|---|---|
 | 1.0 | 93fb902 | the block as first handed off | the release run, `make signoff` from a clean clone (`runs/release.rst`) |
 | 1.1 | e115aaa | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the release run, `make signoff` from a clean clone (`runs/release_1_1.rst`); the ECO's development run in `runs/eco.rst` |
 | 1.2 | 16ca45e | keeps the request word of a configuration read merged with a charge of the QUEUE_SELECT queue, which 1.0 and 1.1 lose (L1), as an engineering change on 1.1's final database | the release run, `make signoff` from a clean clone (`runs/release_1_2.rst`); the ECO's development run in `runs/eco_1_2.rst` |
-| 1.3 | 618fd6b (development run) | keeps the scan's reserved slot at full load, so that a deferred listing waits at most one scan pass and a lost grant's retry at most two (S6), and leaves no cell between the two stages of any synchronizer (G3); implemented afresh from synthesis | its development run, `make signoff` steps in the checkout (`runs/release_1_3.rst`); no release run from a clean clone yet |
+| 1.3 | 082d72f | keeps the scan's reserved slot at full load, so that a deferred listing waits at most one scan pass and a lost grant's retry at most two (S6), and leaves no cell between the two stages of any synchronizer (G3); implemented afresh from synthesis | the release run, `make signoff` from a clean clone (`runs/release_1_3.rst`), whose databases equal the development run's byte for byte |
 | 900 MHz grade | not released | release 1.2's function implemented afresh from synthesis with core_clk at 1,111 ps; same outline, pins and pin order | `make signoff-900` at 8929c03 (`grade900/grade900.mk`); runs in `runs/grade900.rst`; not signed off |
 
 Release 1.0's sources (`rtl/`, `constraints/`, `tb/`, `design.json`,
@@ -88,11 +88,11 @@ the figure.
 | [frozen] against the base release's final database (frozen) | ports, pins, pin order, outline, placement and clock tree kept, changes within the goals | not applicable | 910 cells added (17 registers, 877 gates, 16 buffers), 494 removed, 0 resized, 0 moved, 2,292 nets routed again, within the goals of `signoff/sedge_iqm_eco.toml` | 253 cells added (253 gates, no register, no buffer), 73 removed, 0 resized, 0 moved, 604 nets routed again, within the goals of `signoff/sedge_iqm_1_2.toml` (279, 279, 26, 0, 837) | not applicable (built from synthesis) | not applicable (built from synthesis) |
 | LEF and pin order (`make eco-views`, `make eco12-views`) | equal to the base release's | not applicable | equal to 1.0's byte for byte | equal to 1.1's byte for byte | outline, pins and pin order equal to 1.2's (`make r13-pins`) | pins and pin order equal to 1.2's (`make grade900-pins`) |
 | request words decided and sent | every word sent, once, in order | a word lost under L1, which no bench run shows | a word lost under L1, which no bench run shows | all sent, once, in order in every run of the bench with the probe (`make eco12-bench-probes`, development run), and 1.2's bench fails on 1.1's RTL in all nine groups of merged-read cases (`make eco12-bench-bad`) | all sent, once, in order in the relisting runs with the probe (1,212 decided, 1,212 sent) | not run on the grade; its ready FIFO is proven cycle-equal to 1.2's at its ports (`make grade900-compare`) |
-| sign-off verdict (`signoff run`) | SIGNOFF PASS at the release bars | `SIGNOFF PASS sedge_iqm: 30 passed; not applicable: frozen, antenna, levels, faults`, at 436c03c on the release run's database | `SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults`, in `make signoff` and again with `--release` | `SIGNOFF PASS sedge_iqm_1_2: 31 passed; not applicable: antenna, levels, faults`, with `--release` in `make signoff`, the record unchanged | `SIGNOFF PASS sedge_iqm_1_3: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, after a `--record` run on the same database | **not signed off**: `SIGNOFF FAIL sedge_iqm_900: 28 passed; failed: slack, record` |
+| sign-off verdict (`signoff run`) | SIGNOFF PASS at the release bars | `SIGNOFF PASS sedge_iqm: 30 passed; not applicable: frozen, antenna, levels, faults`, at 436c03c on the release run's database | `SIGNOFF PASS sedge_iqm_eco: 31 passed; not applicable: antenna, levels, faults`, in `make signoff` and again with `--release` | `SIGNOFF PASS sedge_iqm_1_2: 31 passed; not applicable: antenna, levels, faults`, with `--release` in `make signoff`, the record unchanged | `SIGNOFF PASS sedge_iqm_1_3: 29 passed; not applicable: lock, frozen, antenna, levels, faults` in the release run's clean clone, which has no lock to compare; 30 passed with the lock on the same database in the development run's `--release` run, after its `--record` run | **not signed off**: `SIGNOFF FAIL sedge_iqm_900: 28 passed; failed: slack, record` |
 
 Runs behind each column, unless a cell names another:
 
-- 1.3: its development run (`runs/release_1_3.rst`): the flow stage by stage in the working checkout, `signoff run signoff/sedge_iqm_1_3.toml --record` and then `--release` on its final database, and `make signoff-1.3-checks`, at 618fd6b for the stages from the second ECO pass on.
+- 1.3: its release run, `make signoff` in a clean clone at 082d72f with 8 threads, whose databases and figures equal those of the development run at 618fd6b (`runs/release_1_3.rst`). The verdict with the lock compared is the development run's `--release` run in the working checkout.
 
 - 1.0: its release run, `make signoff` in a clean clone at f72bbb5, advanced to 04823f7 before its ECO stage (`runs/release.rst`).
 - 1.1: the release run at e115aaa, `make signoff` in a clean clone with 8 threads (`runs/release_1_1.rst`).
@@ -154,7 +154,7 @@ All results go to `build/`, which may be a link to a cache folder.
 
 Closed, with the commit that the figures come from:
 
-- Release 1.3 (618fd6b, development run): `SIGNOFF PASS sedge_iqm_1_3: 30 passed` at the release bars on the development run's final database, after `--record` wrote its row; every own check passed and every bad input failed as it must (`runs/release_1_3.rst`).
+- Release 1.3 (082d72f): one `make signoff` in a clean clone with 8 threads ended with exit status 0 in 4 h 47 min, with `SIGNOFF PASS sedge_iqm_1_3: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (the clone has no lock to compare; `signoff lock` in the working checkout passes, 0 of 44 locked files missing or changed) and every own check passing and every bad input failing. Its databases from synthesis to the final one equal the development run's byte for byte (but for 180 bytes of the global route's, whose DEF and route guides are equal; the SPEF but for its date line; the GDS by a KLayout compare), and so do its sign-off figures, but for the RTL simulation's time. The development run at 618fd6b gave `SIGNOFF PASS sedge_iqm_1_3: 30 passed` with the lock, after `--record` wrote its row (`runs/release_1_3.rst`).
 - Release 1.0 (93fb902): `SIGNOFF PASS sedge_iqm: 30 passed` at the release bars, on the release run's database at 436c03c.
 - Release 1.1 (e115aaa): `SIGNOFF PASS sedge_iqm_eco: 31 passed` and 1.0's 30 again, in the release run at e115aaa.
 - Release 1.2 (16ca45e): `SIGNOFF PASS sedge_iqm_1_2: 31 passed` and 1.0's and 1.1's again, in the release run at 16ca45e. `make model` runs 1.2's pipeline model clean at 960e864 and finds L1 in the 1.1 variant.
@@ -164,7 +164,6 @@ No sign-off check of any release is open.
 
 Open:
 
-- Release 1.3 has no release run yet: its figures come from its development run in the working checkout, stage by stage, with a second ECO pass and the final stage's net renaming added after the first final extraction (`runs/release_1_3.rst`). `make signoff` from a clean clone is expected to rebuild the same databases but was not run.
 - 900 MHz grade: not signed off. On its third run, with the ready FIFO's head registered by the grade's own RTL patch (proven cycle-equal at the FIFO's ports), setup at SS misses by 26.2 ps on 66 state and pointer bank inputs (the second run missed by 58.0 ps), and hold at FF by 4.4 ps on 9 write-data pins of descriptor bank 1 that the ECO stage's repair would have taken, but that stage stopped with GRT-0116 (congestion in its incremental global route) on both runs that reached it. The state banks' two sides (inputs and reads) sum to -2.7 to +19.0 ps on the extraction, so the next levers are early clocks on the launching flip-flops and shorter merge logic. The misses stand in `signoff/pending` with their figures; no release has a pending row. Every other target of the grade's sign-off and own checks passed on that database, and the grade's release run (`make signoff-900` from a clean checkout) is not made yet (`runs/grade900.rst`).
 
 Known limits, not failures of any check, each explained in `runs/history.rst` or, for release 1.3, in `runs/release_1_3.rst` and the design review's release 1.3 section:
