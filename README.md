@@ -28,7 +28,7 @@ Each release is named by the commit of its release run, and no tag names it.
 | 1.0 | 93fb902 | the block as first handed off | the release run, `make signoff` from a clean clone (`runs/release.rst`) |
 | 1.1 | e115aaa | adds the LATE_GRANTS counter (address 0x10A), as an engineering change on 1.0's final database | the release run, `make signoff` from a clean clone (`runs/release_1_1.rst`); the ECO's development run in `runs/eco.rst` |
 | 1.2 | 16ca45e | keeps the request word of a configuration read merged with a charge of the QUEUE_SELECT queue, which 1.0 and 1.1 lose (L1), as an engineering change on 1.1's final database | the release run, `make signoff` from a clean clone (`runs/release_1_2.rst`); the ECO's development run in `runs/eco_1_2.rst` |
-| 1.3 | 082d72f | keeps the scan's reserved slot at full load, so that a deferred listing waits at most one scan pass and a lost grant's retry at most two (S6), and leaves no cell between the two stages of any synchronizer (G3); implemented afresh from synthesis | the release run, `make signoff` from a clean clone (`runs/release_1_3.rst`), whose databases equal the development run's byte for byte |
+| 1.3 | 082d72f | keeps the scan's reserved slot at full load, so that a deferred listing waits at most one scan pass and a lost grant's retry at most two (S6), and leaves no cell between the two stages of any synchronizer (G3); implemented afresh from synthesis | the release run, `make signoff` from a clean clone (`runs/release_1_3.rst`), whose final database and sign-off figures equal the development run's |
 | 900 MHz grade | not released | release 1.2's function implemented afresh from synthesis with core_clk at 1,111 ps; same outline, pins and pin order | `make signoff-900` at 8929c03 (`grade900/grade900.mk`); runs in `runs/grade900.rst`; not signed off |
 
 Release 1.0's sources (`rtl/`, `constraints/`, `tb/`, `design.json`,
