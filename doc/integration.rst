@@ -844,7 +844,7 @@ each bit). A chip with eight such blocks divides the first figure by eight, to 2
 years.
 
 In release 1.3's release run at 082d72f (runs record, "Release 1.3"), whose
-databases equal the development run's byte for byte, setup at SS
+final database equals the development run's byte for byte, setup at SS
 is +3.5 ps and hold at FF +1.4 ps on the final extraction, the static drop is
 1.61% on VDD and 2.68% on VSS, the power at TT is 178.6 mW, core_clk's skew
 and insertion delay are 46.4 ps and 337.5 ps at SS, and the scan chains flush

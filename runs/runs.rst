@@ -604,7 +604,7 @@ global routing until the final row, which reads the extracted SPEF.
    * - release 1.3, release run, one ``make signoff`` in a clean clone, 8 threads, 4 h 47 min, exit status 0
      - 082d72f
      - GDS, views, whole ``signoff run --release`` (``sedge_iqm_1_3``, PASS) and the own checks
-     - +3.5 (the sign-off's; every database equal to the development run's)
+     - +3.5 (the sign-off's; the final database equal to the development run's)
      - 0
      - +1.4 at FF
      - 0

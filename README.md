@@ -92,7 +92,7 @@ the figure.
 
 Runs behind each column, unless a cell names another:
 
-- 1.3: its release run, `make signoff` in a clean clone at 082d72f with 8 threads, whose databases and figures equal those of the development run at 618fd6b (`runs/release_1_3.rst`). The verdict with the lock compared is the development run's `--release` run in the working checkout.
+- 1.3: its release run, `make signoff` in a clean clone at 082d72f with 8 threads, whose final database and sign-off figures equal those of the development run at 618fd6b (`runs/release_1_3.rst`). The verdict with the lock compared is the development run's `--release` run in the working checkout.
 
 - 1.0: its release run, `make signoff` in a clean clone at f72bbb5, advanced to 04823f7 before its ECO stage (`runs/release.rst`).
 - 1.1: the release run at e115aaa, `make signoff` in a clean clone with 8 threads (`runs/release_1_1.rst`).
