@@ -235,9 +235,10 @@ as aged, and the next visit that still finds it set and aged sends the request
 again with the retry bit set. A grant clears both marks. So a lost grant is
 repeated after one to two scan passes: 8,192 to 16,384 cycles when the block
 is idle, and at most 1,048,576 cycles at peak load, where the scan gets one
-slot in 64. A stretch with ``creq_ready`` low long enough to fill the request
-FIFO, or with link operations above their watermark, adds its own length to
-that bound. The scheduler must treat a request as the present need of the
+slot in 64. A stretch in which the scan cannot issue adds its own length to
+that bound: ``creq_ready`` low long enough to fill the request FIFO, link
+operations above their watermark, or ``deq_ready`` low while the ready FIFO
+is full. The scheduler must treat a request as the present need of the
 queue, replacing any earlier request for it, not as an addition.
 
 Requests and read data leave in the order in which they were made, through a
@@ -513,7 +514,7 @@ Where requests meet
    * - Counter write (clear) in the cycle that the counter counts
      - The clear wins, and that one event is not counted.
    * - Ready FIFO full as a queue becomes eligible
-     - The queue stays unlisted and is counted. The scan lists it at its next visit, within one scan pass, because the FIFO keeps places that only the scan fills. Releases 1.0 to 1.2 (known fault): the scan waits while the FIFO is at its room limit, so at full load the queue can wait three scan passes.
+     - The queue stays unlisted and is counted. The scan lists it at its next visit, within one scan pass, longer by such a stretch, because the FIFO keeps places that only the scan fills. Releases 1.0 to 1.2 (known fault): the scan waits while the FIFO is at its room limit, so at full load the queue can wait three scan passes.
    * - Configuration read of any register (STATUS, the class registers, QUEUE_SELECT, the queue registers or a counter) whose update meets the charge of a descriptor of the QUEUE_SELECT queue, when that charge makes a request
      - Release 1.2: both words are sent, in the same cycle order as any answer, the read data first and the request word right after it. The request's fields are those of the update with the charge applied. A read of QUEUE_STATE or QUEUE_BALANCE gives the state with the charge applied (for QUEUE_STATE, the request flag already set). Releases 1.0 and 1.1 (known fault): the read data is sent and the request word is lost. The queue's request-outstanding flag is set all the same, so the request is sent again, with the retry bit, after one to two scan passes.
    * - The same read and charge, and requests of other queues made in the cycles around it

@@ -1310,13 +1310,13 @@ simulation repeat many times:
   among those already served, so only the scan can list the others, and the
   block runs at about 97% of peak. relist_peak requires every one of the 600
   queues to send its first descriptor within 525,312 cycles of ``deq_ready``
-  rising (``FIGURE relist_wait_cycles``). retry_peak, one scan pass into the
-  same load, gives 64 queues spread over the scan order a descriptor and no
-  credit, and the bench's scheduler loses each of their grants. Each retry
-  must follow its lost request within 1,048,576 cycles (``FIGURE
-  retry_wait_cycles``). ``make r13-bench-relist-bad`` runs the same bench on
-  release 1.2's RTL, where both must fail. The two runs take about 25 s and
-  70 s.
+  rising, 31 cycles inside the relist bound (``FIGURE relist_wait_cycles``).
+  retry_peak, one scan pass into the same load, gives 64 queues spread over
+  the scan order a descriptor and no credit, and the bench's scheduler loses
+  each of their grants. Each retry must follow its lost request within
+  1,048,576 cycles (``FIGURE retry_wait_cycles``). ``make
+  r13-bench-relist-bad`` runs the same bench on release 1.2's RTL, where both
+  must fail. The two runs take about 25 s and 70 s.
 - ``make bench-gates`` runs smoke and latency on the final netlist
   (``GATE_NETLIST``, by default ``build/flow/12_final.v``) from three random
   starts (``+verilator+rand+reset+2``), with the kit's cell models renamed
@@ -1546,12 +1546,10 @@ Rates, latency and scan times
 
 Peak is one enqueue and one dequeue per two cycles, so each rate is half the
 clock frequency, and the sustained and one-bank rates follow from it as under
-Rates. The relist bound is one scan pass at one slot in 64 plus 1,024 cycles
-behind a full ready FIFO (Verification). The 1,024 cycles count one DEQ every
-other cycle. With an ENQ in every even cycle, the reserved slot leaves the DEQ
-31 odd cycles in 64, so 511 ids ahead take up to 1,055 cycles, and a queue
-deferred just after its visit in a pass without a free slot could wait
-525,343 cycles. A scan pass takes 8,192 cycles when
+Rates. The relist bound is one scan pass at one slot in 64 plus 1,055 cycles
+behind a full ready FIFO, 525,343 cycles: with an ENQ in every even cycle,
+the reserved slot leaves the DEQ 31 odd cycles in 64, so the 511 ids ahead
+take up to 1,055 cycles. A scan pass takes 8,192 cycles when
 the scan gets every slot, and a request whose grant was lost is sent again
 after one to two scan passes (Scan and Requests).
 
@@ -1591,7 +1589,7 @@ after one to two scan passes (Scan and Requests).
      - 617 us
      - 582 us
    * - relist bound
-     - 525,312
+     - 525,343
      - 618 us
      - 584 us
    * - request retry, idle

@@ -65,7 +65,7 @@ the figure.
 | sustained uniform throughput (bench `workload`) | 90% of peak | 95.02% | 95.14% | 95.14% | 95.00% | 95.23% (at 1.111 ns) |
 | one-bank throughput (bench `one_class`) | half of peak | 63.97% | 63.80% | 63.80% | 63.83% | 63.8% |
 | latency, empty queue with credit (bench `latency`) | 10 cycles | 8 | 8 | 8 | 8 | 8 |
-| relisting at full peak (`make bench-relist`) | 525,312 cycles | 516,422 cycles longest wait, at 96.15% of peak, on the release commit | not run | not run | 349,952 cycles longest wait for a first descriptor, all 600 queues served, at 96.89% of peak (`make r13-bench-relist`, the full-load traffic); on 1.2's RTL 13 of 600 are not served within the bound (`make r13-bench-relist-bad`) | not run |
+| relisting at full peak (`make bench-relist`) | 525,343 cycles | 516,422 cycles longest wait, at 96.15% of peak, on the release commit | not run | not run | 349,952 cycles longest wait for a first descriptor, all 600 queues served, at 96.89% of peak (`make r13-bench-relist`, the full-load traffic); on 1.2's RTL 13 of 600 are not served within the bench's 525,312 cycles (`make r13-bench-relist-bad`) | not run |
 | retry of a lost grant at full peak (`make r13-bench-relist`) | 1,048,576 cycles | not run | not run | not run | 599,913 cycles longest wait for the retry of 64 lost grants, at 96.88% of peak; on 1.2's RTL 9 of 64 retries come later (`make r13-bench-relist-bad`) | not run |
 | synchronizer stages (`make r13-sync-stages`) | no cell between the stages, both on one clock leaf | not run | not run | 7 of the 24 write-pointer bits with hold buffers between their stages (design review, G3) | 65 of 65 bits direct and on one leaf; write-pointer bits settle in 1,081.4 to 1,087.8 ps, the four write-pointer buses 1,670 years of MTBF at 850 MHz (assumed tau and T0) | not run |
 | cache occupancy (`make bench-cache`) | no allocation into a full cache, every entry used | peak 16 of 17, every entry allocated in cache_fill, on the release commit | not run | not run in the release run (CI runs the cache probe in `make eco12-bench-probes`) | peak 16 of 17, every entry allocated, by the probe in the relisting runs | not run |
@@ -168,7 +168,7 @@ Open:
 
 Known limits, not failures of any check, each explained in `runs/history.rst` or, for release 1.3, in `runs/release_1_3.rst` and the design review's release 1.3 section:
 
-- Release 1.3's relist and retry bounds hold in plain cycles while the block issues and the output drains. A stretch of link operations above their watermark, a held request FIFO or the cache's high-water mark keeps only one reserved scan slot owed, and adds its own length to a pass (R2). With an ENQ in every even cycle the drain behind a full ready FIFO can take 1,055 cycles instead of the 1,024 of the stated bound, so the strict worst case of a relist is 525,343 cycles (R3); the relisting run measures 349,952.
+- Release 1.3's relist and retry bounds hold in plain cycles while the block issues and the output drains. A stretch of link operations above their watermark, a held request FIFO or the cache's high-water mark keeps only one reserved scan slot owed, and adds its own length to a pass (R2), and so does `deq_ready` held low with the ready FIFO full.
 - Release 1.3 runs the sustained workload at 95.00% of peak against 1.2's 95.14%, since the reserved slot now always goes to the scan.
 - The stitch names each synchronizer's scan-link net after its buffer, so the ECO passes read those 65 nets without their inner nodes, and the final stage renames them before the extraction that sign-off reads. The stitch is the right place to name them, which takes a new run from global placement.
 - The lock-flag synchronizers of lanes 0 and 3 settle up to 48 ps less than the other bits, since placement does not hold a first stage beside its second stage (R4).
