@@ -905,8 +905,8 @@ the change mends (a wait of 2,014,190 cycles).
        take up to 1,055 cycles, so the strict worst case of a relist is
        525,343 cycles, 31 over the stated bound.
      - low
-     - The specification gives the strict figure beside the bound. The
-       relisting run measures well under it.
+     - The specification and the README give 525,343 cycles as the relist
+       bound. The relisting run measures well under it.
      - ``make r13-bench-relist``.
    * - R4. The lock-flag synchronizers of lanes 0 and 3 settle 26 ps and
        12 ps less than the others, since placement put the first stage
