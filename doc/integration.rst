@@ -849,9 +849,10 @@ is +3.5 ps and hold at FF +1.4 ps on the final extraction, the static drop is
 1.61% on VDD and 2.68% on VSS, the power at TT is 178.6 mW, core_clk's skew
 and insertion delay are 46.4 ps and 337.5 ps at SS, and the scan chains flush
 in 579 shifts. ``signoff run signoff/sedge_iqm_1_3.toml --release`` on its
-final database gives SIGNOFF PASS with 30 checks passed and frozen, antenna, levels and faults not applicable
-in the working checkout, where the lock is compared, and with 29 passed and
-the lock not applicable in the clean clone of the release run.
+final database gives SIGNOFF PASS with 30 checks passed and frozen,
+antenna, levels and faults not applicable in the working checkout, where the
+lock is compared, and with 29 passed and the lock not applicable in the clean
+clone of the release run.
 
 900 MHz grade
 -------------

@@ -79,7 +79,9 @@ T0 = 50 ps are assumptions, chosen on the pessimistic side for a 7 nm flop at
 (bit 5 as bit 4). A write pointer moves at most once a lane word, 805.74
 million times a second with 100 ppm, and a read pointer at most once a core
 cycle. The table gives each bit's settling time from release 1.3's final
-database at SS, without derates or uncertainty (``make r13-sync-stages`` on release 1.3's development run, commit 618fd6b, and again in its release run at 082d72f, on a final database equal byte for byte).
+database at SS, without derates or uncertainty (``make r13-sync-stages`` on
+release 1.3's development run, commit 618fd6b, and again in its release run
+at 082d72f, on a final database equal byte for byte).
 
 .. list-table:: Settling time of each bit at SS (ps) and MTBF at 850 MHz
    :header-rows: 1

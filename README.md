@@ -12,8 +12,9 @@ afresh from synthesis with the outline, pins and pin order of releases 1.0 to
 
 <img src="runs/layout_1_3.png" width="360" alt="Release 1.3 routed layout">
 
-The picture is release 1.3's final layout, made by its development run, whose
-final database the release run made again byte for byte (`runs/release_1_3.rst`). The other pictures in `runs/` are `layout.png`,
+The picture is release 1.3's final layout, made by its development run,
+whose final database the release run made again byte for byte
+(`runs/release_1_3.rst`). The other pictures in `runs/` are `layout.png`,
 `layout_1_1.png`, `layout_1_2.png`, `eco_cells.png`, `eco12_cells.png`,
 `placement_units.png` and `fifth_placement_units.png`, each described with
 its run in `runs/history.rst`, and the 900 MHz grade's `layout_900.png` and
@@ -154,7 +155,7 @@ All results go to `build/`, which may be a link to a cache folder.
 
 Closed, with the commit that the figures come from:
 
-- Release 1.3 (082d72f): one `make signoff` in a clean clone with 8 threads ended with exit status 0 in 4 h 47 min, with `SIGNOFF PASS sedge_iqm_1_3: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (the clone has no lock to compare; `signoff lock` in the working checkout passes, 0 of 44 locked files missing or changed) and every own check passing and every bad input failing. Its databases from synthesis to the final one equal the development run's byte for byte (but for 180 bytes of the global route's, whose DEF and route guides are equal; the SPEF but for its date line; the GDS by a KLayout compare), and so do its sign-off figures, but for the RTL simulation's time. The development run at 618fd6b gave `SIGNOFF PASS sedge_iqm_1_3: 30 passed` with the lock, after `--record` wrote its row (`runs/release_1_3.rst`).
+- Release 1.3 (082d72f): one `make signoff` in a clean clone with 8 threads ended with exit status 0 in 4 h 47 min, with `SIGNOFF PASS sedge_iqm_1_3: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (the clone has no lock to compare; `signoff lock` in the working checkout passes, 0 of 44 locked files missing or changed) and every own check passing and every bad input failing. Its final database and sign-off figures equal those of the development run at 618fd6b, which gave 30 passed with the lock (`runs/release_1_3.rst`, "Release run", for what was compared).
 - Release 1.0 (93fb902): `SIGNOFF PASS sedge_iqm: 30 passed` at the release bars, on the release run's database at 436c03c.
 - Release 1.1 (e115aaa): `SIGNOFF PASS sedge_iqm_eco: 31 passed` and 1.0's 30 again, in the release run at e115aaa.
 - Release 1.2 (16ca45e): `SIGNOFF PASS sedge_iqm_1_2: 31 passed` and 1.0's and 1.1's again, in the release run at 16ca45e. `make model` runs 1.2's pipeline model clean at 960e864 and finds L1 in the 1.1 variant.
